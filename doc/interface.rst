@@ -2,7 +2,7 @@ Pierre-FDEQ interface
 =====================
 
 This is what is seen at the ports and registers of ``fdeq`` and of its partition ``fdeq_part``.
-Formats, equations and the gradient schedule are in the specification (``doc/spec.rst``).
+Formats, equations and the gradient schedule are in the Pierre-FDEQ specification.
 
 Top-level ports
 ---------------
@@ -221,7 +221,7 @@ An access to an unlisted offset, and a write to a read-only register, completes 
 and a write writes it. Either access then increments ``TAP_INDEX`` by one (from 4095 to 0), so
 that a bank of taps loads with consecutive writes. A tap access holds ``pready`` low until the
 partition has read or written the word, which takes at most 80 cycles of ``clk`` after the
-request reaches the core.
+request reaches the core, or after a running preset ends.
 
 Collisions and ordering
 -----------------------
@@ -232,8 +232,9 @@ Collisions and ordering
    * - case
      - outcome
    * - APB tap write to a word with a gradient update in flight
-     - The write lands. The update, whose old value was read before the write, is cancelled.
-       The next update of the word starts from the written value.
+     - The write lands. The update's half for that tap, whose old value was read before the
+       write, is cancelled, and its half for the other tap of the word lands. The next update of
+       the tap starts from the written value.
    * - APB tap write to a macro that the gradient unit is writing
      - The write waits for a cycle in which the gradient unit does not write that macro.
    * - Tap read and write of one word on the same edge (filter, gradient or APB)
@@ -260,15 +261,20 @@ Collisions and ordering
    * - APB access while ``rst_n`` is asserted, or before the APB side has seen its release
      - Completes with ``pslverr``. A write changes nothing and a read returns 0.
    * - ``rst_n`` asserted during an APB access
-     - The access completes with ``pslverr``. A write that the core had already performed stays.
+     - The access completes, with or without ``pslverr``. A register write is lost to the reset
+       anyway. A tap write that had reached its macro stays.
    * - ``presetn`` asserted during an APB access
      - The access is abandoned on the APB side. The core completes it, and the result is discarded.
    * - Gradient update whose tap write falls in a preset's 64 cycles
      - Discarded. The preset value stands.
    * - APB tap access while a preset runs
      - Waits until the preset is done.
-   * - Beat in the first three cycles after ``rst_n`` is released
+   * - Beat at the first two edges after ``rst_n`` rises (the third can go either way)
      - Ignored. A frame that starts then is not seen, and its later beats are ignored.
+   * - Error frame accepted into a buffer whose previous frame still has pending slots
+     - The old slots are dropped and counted at the new frame's first store write.
+   * - Both buffers pending for one slot at a visit (frames off the 64-cycle grid)
+     - The buffer accepted first is applied. The other waits for the next visit.
 
 Partition ports
 ---------------

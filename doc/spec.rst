@@ -10,7 +10,7 @@ LMS on error spectra that the downstream slicer returns.
 
 The block is built in ASAP7 as a top level (``fdeq``) holding eight instances (``u_part_0`` to
 ``u_part_7``) of one hardened partition (``fdeq_part``). Ports, registers and the outcome of
-every collision are given in the interface specification (``doc/interface.rst``).
+every collision are given in the Pierre-FDEQ interface document.
 
 Frames, lanes and slots
 -----------------------
@@ -191,9 +191,12 @@ An error frame is accepted at its first beat when all of these hold:
   trip, so that no error frame from before the reset is taken),
 - the history entry for ``err_frame`` is valid and holds that frame number.
 
-Accepted frames alternate between the two buffers of the error store. The buffer's written flags
-are cleared at acceptance, and the frame's number, shift and group are kept with the buffer. A
-rejected frame is counted and its beats are ignored. Acceptance is decided at the first beat
+Accepted frames alternate between the two buffers of the error store. The frame's number n, its
+shift, its group and its age A = (F - n) mod 16 (F is the number of the latest input frame
+started) are held for the buffer from acceptance, and take over the buffer at the frame's first
+error-store write (slot 0). Any slot of the buffer's previous frame still pending then is dropped
+and counted. A is raised by one at every input frame start and saturates at 7. A rejected frame
+is counted and its beats are ignored. Acceptance is decided at the first beat
 alone. ``CTRL.ADAPT`` cleared later does not stop a frame already accepted.
 
 Gradient schedule
@@ -208,13 +211,16 @@ read of the error and input stores once every 64 cycles. The visits of slot s fa
 at which beat 2s+1 of an input frame is sampled at the port. Between frames they continue on the
 grid of the latest frame start, so they run on when input stops. At a visit the gradient unit
 applies the slot of the buffer whose written flag is set, when the store write came at an earlier
-edge (a write at the edge of the visit counts as not yet written). At most one buffer of a slot
-is pending at a visit, because consecutive error frames write one slot at least 64 cycles apart.
+edge (a write at the edge of the visit counts as not yet written). Consecutive error frames write
+one slot at least 64 cycles apart, so on the grid at most one buffer of a slot is pending at a
+visit. When a frame starts off the grid both can be, and the visit then takes the buffer accepted
+first and leaves the other for the next visit.
 
-At the visit the slot's age is checked. With F the number of the latest input frame started and
-w = 1 if slot s of frame F has been written to the input store (else 0), the input store holds
-slot s of frames c-4 to c-1 for c = F + w. The slot is applied when 1 <= (c - n) mod 16 <= 4, and
-otherwise dropped and counted. Either way its written flag is cleared. The order of the input
+At the visit the slot's age is checked. With w = 1 if slot s of the latest input frame F has been
+written to the input store (else 0), the input store holds slot s of frames c-4 to c-1 for
+c = F + w, and the buffer's age gives c - n = A + w without wrapping modulo 16. The slot is
+applied when 1 <= A + w <= 4, and otherwise dropped and counted. Either way its written flag is
+cleared. Flags are cleared only by a visit, by the takeover above and by the core reset. The order of the input
 store, in which the gradient reads slot s of a frame before the input stage writes slot s of the
 next frame to the same location, follows from the visit falling three cycles ahead of that write.
 
@@ -234,17 +240,21 @@ Exponent history and late errors
 The round trip through the downstream IFFT, slicer and error FFT makes the first beat of error
 frame n arrive no earlier than input frame n+2. With four frames in the input store a slot can
 be applied up to input frame n+4, so eight history entries cover every error frame that can
-still be applied. The downstream loop must start error frame n within 320 cycles of the first
-beat of input frame n. Later frames are dropped slot by slot and counted, and after a core reset
-a frame numbered for a frame before the reset could otherwise match a new entry.
+still be applied. For every slot to be applied, the second beat of slot s of error frame n must
+be sampled by edge T+2s+253, where T sampled the first beat of input frame n, which is a start
+within 252 cycles for an error frame without pauses. Later slots are dropped and counted. The
+320-cycle blackout after a core reset is longer than that, so no error frame from before the
+reset can meet a new history entry.
 
 Tap access
 ----------
 
-Software reads and writes taps through ``TAP_INDEX`` and ``TAP_DATA``. A write takes the tap
-bank's write port in a cycle in which the gradient unit does not write that macro. A gradient
-update of the same word whose old value was read before the write and that is not yet written
-is cancelled, and later updates start from the written value. A read is served by the next read
+Software reads and writes taps through ``TAP_INDEX`` and ``TAP_DATA``. A tap is one half of a
+64-bit macro word, and a write uses the macro's bit mask so that the other half is untouched. A
+write takes the tap bank's write port in a cycle in which the gradient unit does not write that
+macro. The half of a gradient update of the same word whose old value was read before the write
+and that is not yet written is cancelled, the other half lands, and later updates start from the
+written value. A read is served by the next read
 of the word: by the filter, by the gradient unit, or by the tap access unit itself in a cycle in
 which neither reads that macro, so a read completes in bounded time in every traffic state.
 When a read and a write of one tap word fall on the same edge, the read returns the written
@@ -256,8 +266,10 @@ Tap preset
 Writing 1 to ``CTRL.PRESET`` loads every tap of every partition with the identity, H(b,x,0) =
 H(b,y,1) = 16384 + 0j and every other tap 0, so that Zx = X and Zy = Y. The preset writes word j
 of all four tap macros on the j-th cycle after the request reaches the partitions (j = 0 to 63)
-and takes the write ports for those 64 cycles. Gradient updates whose writes fall in that window
-are discarded, and later updates start from the preset values. ``CTRL.PRESET`` reads 1 until the
+and takes the write ports for those 64 cycles. Each preset write is a tap write of the whole
+word, so it cancels any update of the word in flight, as an APB tap write does. Gradient
+updates whose writes fall in the 64 cycles are discarded, and later updates start from the
+preset values. ``CTRL.PRESET`` reads 1 until the
 preset is done, 72 cycles after the core took the write. Software presets the taps with
 adaptation off and no error frame pending.
 
@@ -311,10 +323,15 @@ in the middle of a transfer.
      - Clears the APB slave. The core runs on with its configuration. An access that the core
        had already taken is completed in the core and its result discarded.
 
-After ``rst_n`` is released the core takes beats from the fourth edge on, so a frame that starts
-earlier is not seen. The APB slave learns of the core's reset through a synchronizer. Accesses
+The release of either reset is asynchronous, so it is resolved to within one edge. Beats sampled
+at the first two edges after ``rst_n`` rises are ignored, beats from the fourth edge on are taken,
+and the third edge can go either way. A frame that starts before the fourth edge may not be
+seen. The APB slave learns of the core's reset through a synchronizer. Accesses
 complete with ``pslverr`` until it has seen the release, up to three ``pclk`` cycles later.
-After a core reset software must program ``CTRL``, ``REF_EXP`` and ``TAP_INDEX`` again.
+After a core reset software must program ``CTRL``, ``REF_EXP`` and ``TAP_INDEX`` again, and repeat
+a preset or tap load that the reset interrupted. After ``presetn`` an interrupted ``TAP_DATA``
+access may or may not have advanced ``TAP_INDEX``, so software writes ``TAP_INDEX`` and repeats
+the access.
 
 Modes
 -----
@@ -355,20 +372,21 @@ Latency and throughput
      - 64 cycles
      - 64
 
-The bin-pair latency is spent as follows.
+The bin-pair latency is spent as follows, counted in edges from the one (t) that samples the
+second input beat at the west port register.
 
 .. list-table::
    :header-rows: 1
 
-   * - section
-     - register stages
-   * - west port register
-     - 1
-   * - spine to the partition's input pins
-     - 1
-   * - partition, input register to output register
-     - 8
-   * - spine to the east port register
-     - 1
-   * - margin
-     - 2
+   * - edge
+     - register
+   * - t
+     - west port register
+   * - t+1
+     - spine register
+   * - t+2 to t+9
+     - partition, input register to output register of the second output beat
+   * - t+10
+     - east port register, which presents the second output beat
+   * - t+11, t+12
+     - margin
