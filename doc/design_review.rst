@@ -4,9 +4,8 @@ Design review
 The plan was reviewed by reviewers who had no part in it. They worked concrete cases through it
 cycle by cycle, recomputed its budgets and kept only the faults that they could show with a failing
 case. R1 to R10 are the findings on the plan, R11 to R16 are cases raised later against the
-specification, and R17 to R28 come from a second pass over the specification itself. For R17 to
-R28 the fix column gives the change that the specification needs, and those changes are not yet
-in it.
+specification, and R17 to R28 come from a second pass over the specification itself. The fixes
+of all of them are in the specification.
 
 Edges are counted at the port registers as in the specification. T is the edge that samples the
 first beat of an input frame and E the edge that samples the first beat of an error frame.

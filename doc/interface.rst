@@ -245,7 +245,7 @@ Collisions and ordering
      - Served by a read of the tap access unit in the next cycle in which the macro is idle.
    * - Error-store write of a slot at the edge of its visit
      - Counts as not yet written. The slot is applied at the next visit, 64 cycles later.
-   * - Error slot whose input has been overwritten, (c - n) mod 16 outside 1 to 4
+   * - Error slot whose input has been overwritten, A + w outside 1 to 4
      - Dropped at its visit and counted in ``ERR_DROPPED``. The taps are unchanged.
    * - Gradient read of slot s and input-store write of slot s
      - The read comes first, three cycles ahead of the write.

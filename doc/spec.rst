@@ -193,7 +193,7 @@ An error frame is accepted at its first beat when all of these hold:
 
 Accepted frames alternate between the two buffers of the error store. The frame's number n, its
 shift, its group and its age A = (F - n) mod 16 (F is the number of the latest input frame
-started) are held for the buffer from acceptance, and take over the buffer at the frame's first
+started, counted after a frame start on the same edge) are held for the buffer from acceptance, and take over the buffer at the frame's first
 error-store write (slot 0). Any slot of the buffer's previous frame still pending then is dropped
 and counted. A is raised by one at every input frame start and saturates at 7. A rejected frame
 is counted and its beats are ignored. Acceptance is decided at the first beat
@@ -230,8 +230,8 @@ unit reads the word itself. The new values are written 6 cycles after the visit 
 7 cycles after it for side 1. A write that is still in flight when the same word is visited
 again defers that visit's update by one sweep.
 
-An error value is therefore in its taps 11 to 74 cycles after its second beat is sampled, within
-the 76-cycle requirement: at most 3 cycles to the store, up to 64 waiting for the visit, and 7 to
+For frames on the grid and error frames that are not cut, an error value is therefore in its taps
+11 to 74 cycles after its second beat is sampled, within the 76-cycle requirement: at most 3 cycles to the store, up to 64 waiting for the visit, and 7 to
 the tap write.
 
 Exponent history and late errors
@@ -242,7 +242,8 @@ frame n arrive no earlier than input frame n+2. With four frames in the input st
 be applied up to input frame n+4, so eight history entries cover every error frame that can
 still be applied. For every slot to be applied, the second beat of slot s of error frame n must
 be sampled by edge T+2s+253, where T sampled the first beat of input frame n, which is a start
-within 252 cycles for an error frame without pauses. Later slots are dropped and counted. The
+within 252 cycles for an error frame without pauses. This holds under continuous input. While
+input pauses the age does not rise, and later slots are still applied. Later slots are dropped and counted. The
 320-cycle blackout after a core reset is longer than that, so no error frame from before the
 reset can meet a new history entry.
 

@@ -1,0 +1,449 @@
+Verification
+============
+
+Pierre-FDEQ is verified against a reference model of ``fdeq`` written in Python. The model takes
+the same port values as the top level, one set per clock edge, and gives the outputs, the taps and
+the registers that the design must show. A generator drives the model with a fixed set of
+traffic cases and writes each case as plain hex files, which the testbench replays against the
+design. The cases are kept in the repository, so every run compares against the same expected
+values.
+
+Reference model
+---------------
+
+The model (``model/fdeq_model.py``) works edge by edge at the top's port registers. Edge j is the
+edge at which the port registers sample stimulus line j, and the model returns the outputs just
+after that edge. The arithmetic is exact to the bit: products, sums, rounding, saturation,
+alignment shifts, gradients and the tap format follow the Pierre-FDEQ specification, sections
+Equalizer and Adaptation. The model keeps every tap of all eight partitions, the eight-entry frame
+history, the four-frame input store, both error-store buffers with their written flags, the
+buffer values held from acceptance until the takeover, and every register of the map.
+
+The partition pipeline is not modelled stage by stage. The model places each event at the edge
+that the specification gives for it, counted from the port edge of the beat that causes it.
+
+.. list-table:: Events in the model, for a second input beat sampled at edge t, a second error
+   beat sampled at edge W and a visit at edge v
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - filter read of word 2s+b, side b
+     - t+3+b
+   * - input-store write of slot s
+     - t+3
+   * - output beat of side b
+     - t+9+b
+   * - error-store write and written flag
+     - W+3
+   * - gradient read of the old taps, side b
+     - v+3+b
+   * - gradient tap write, side b
+     - v+6+b
+
+Visits follow the grid of the latest input frame start. A visit sees the stores as they stood
+before its edge, and on every edge tap writes come before tap reads, so a read returns a word
+written on the same edge. A tap is kept as one value, and the word of two taps matters only for
+the write port and for cancellation. An APB tap write lands at the first edge at which the
+gradient unit does not write that macro, and cancels only its own half of an update in flight.
+A preset during traffic writes word j of every macro at the j-th edge of its 64, discards every
+gradient write in those edges, and cancels updates of each word in flight.
+
+Register accesses in setup and in the final checks happen between edges with the core idle, so
+the APB handshake, ``pclk`` and ``presetn`` are outside the model. A tap access during traffic is
+placed at an edge chosen by the generator. Scan is not modelled. A core reset is modelled as an
+edge count from the release, with a switch for the third edge, which may go either way.
+
+The model also logs what the cases need for their figures: the edge of every visit and its
+outcome, every tap write, the latency of every output pair, and the latency from each applied
+error slot's second beat to its last tap write.
+
+Undefined situations
+~~~~~~~~~~~~~~~~~~~~
+
+The specification leaves a few situations open. The model notes them, and the generator refuses
+any case in which one occurs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - situation
+     - open point
+   * - input frame starts on an edge at which the old grid visits a pending slot
+     - whether that visit is made on the old grid or lost
+   * - visit of a slot whose previous update is still being written (frames off the grid)
+     - whether the deferral applies to any update of the slot or only to the same macro word,
+       and when the age is checked
+   * - error first beat on the edge at which its history entry is rewritten or completed
+     - whether the lookup sees the entry before or after that edge
+   * - takeover on the edge of a visit of a pending slot of the buffer's previous frame
+     - whether the slot is applied by the visit or dropped by the takeover, and how often it is
+       counted
+   * - third acceptance into a buffer before the held frame's slot 0 reaches the store
+     - which held values that write takes over
+   * - first beat at the third edge after ``rst_n`` rises
+     - seen or not, by the specification
+   * - error first beat within three edges of the end of the 320-cycle blackout
+     - the blackout is not given to the edge
+
+Two outcomes that the specification does define can still exceed the 76-cycle tap bound: a slot
+that waits a sweep because both buffers are pending, and a slot visited late after an off-grid
+frame start. The generator refuses any case whose tap latency exceeds 76 cycles.
+
+Self-tests
+~~~~~~~~~~
+
+``model/test_model.py`` checks the model against values worked out by hand and ends with the line
+``N passed, N failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - behaviour
+   * - ``test_unity_tap_passes_input``, ``test_minus_128_plain_and_conjugated``,
+       ``test_sat10_both_ways``, ``test_rshift_rounding``, ``test_sat16``, ``test_groups``
+     - arithmetic, the folded conjugate at -128, rounding and tap groups
+   * - ``test_output_timing``
+     - filter reads at t+3+b and outputs at t+9+b
+   * - ``test_store_write_before_visit_is_applied``,
+       ``test_store_write_on_visit_edge_waits_a_sweep``
+     - a store write on the edge of the visit waits one sweep
+   * - ``test_takeover_drops_pending_slots``
+     - flags survive acceptance, and the takeover at slot 0 drops and counts the old slots
+   * - ``test_held_age_rises_at_frame_start``, ``test_age_saturates_over_long_pause``
+     - the age rises while held and saturates at 7
+   * - ``test_age_check_counts_stored_latest``
+     - the age check 1 <= A + w <= 4 with input stopped
+   * - ``test_loop_limit``
+     - a frame started 252 cycles after its input frame is applied, one started at 253 is
+       dropped
+   * - ``test_first_accepted_buffer_applied_first``
+     - with both buffers pending, the one accepted first is applied
+   * - ``test_apb_write_cancels_own_half``
+     - an APB write in flight cancels its own half of the update, and the other half lands
+   * - ``test_preset_cancels_update_in_flight``
+     - preset writes cancel updates in flight and discard gradient writes in their 64 edges
+   * - ``test_blackout_after_core_reset``, ``test_third_edge_after_reset``
+     - beats after a core reset and the 320-cycle blackout
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME`` that holds the files below. The hex files are plain
+``$readmemh`` text with one word per line and nothing else, and a note on how they were made is
+kept in ``tests/cases/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+     - contents
+   * - ``setup.hex``
+     - 48 bits, 12 hex digits
+     - accesses made over APB after reset and before traffic
+   * - ``stim.hex``
+     - 544 bits, 136 hex digits
+     - port inputs, one line per ``clk`` cycle of traffic
+   * - ``expect.hex``
+     - 336 bits, 84 hex digits
+     - port outputs, one line per stimulus line
+   * - ``check.hex``
+     - 48 bits, 12 hex digits
+     - accesses made over APB after traffic, with expected values
+   * - ``during.hex``
+     - 48 bits, 12 hex digits
+     - tap accesses started while the stimulus runs, in the case ``apb`` only
+   * - ``figures.txt``
+     - text
+     - figures of the case from the model, one name and value per line
+
+Setup, check and during-traffic accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three files share one word format and are performed in order up to a word of kind 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:44]
+     - kind
+   * - [43:32]
+     - register byte offset or tap index
+   * - [31:0]
+     - data
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - file
+     - access
+   * - 0
+     - all
+     - end of the file
+   * - 1
+     - setup
+     - register write of the data
+   * - 2
+     - setup
+     - tap write: ``TAP_INDEX`` set to the address, then ``TAP_DATA`` written with the data
+   * - 3
+     - check
+     - tap read of the tap at the address, expecting the data
+   * - 4
+     - check
+     - register read, expecting the data
+   * - 5
+     - setup
+     - the number of stimulus lines, as the first word
+   * - 6
+     - setup
+     - preset: ``CTRL`` written with the data, which has ``PRESET`` set, then polled until
+       ``PRESET`` reads 0
+   * - 7, 8
+     - check
+     - tap read with two acceptable values, the data of the kind 7 word and of the kind 8 word
+       that directly follows it
+   * - 9
+     - during
+     - tap write of the data to the tap at the address
+   * - 10
+     - during
+     - the data is the stimulus line at which the next access starts
+   * - 11
+     - during
+     - tap read of the tap at the address, expecting the data
+
+Setup starts after reset and at least 320 ``clk`` cycles after its release. Every case begins with
+a preset, so every tap is known before traffic. The checks run after the last stimulus line.
+Kinds 7 and 8 cover a tap whose final value depends on whether a tap write during traffic landed
+before or after a gradient update read the word. A kind 11 read names a tap that no update
+touches around that time. Register reads of ``TAP_DATA`` advance ``TAP_INDEX``, so the order of the
+checks matters.
+
+Stimulus and expected outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line j of ``stim.hex`` is applied so that the top's port registers sample it at edge j, and line j
+of ``expect.hex`` is the value of the outputs just after edge j.
+
+.. list-table:: ``stim.hex``
+   :header-rows: 1
+
+   * - bits
+     - port
+   * - [255:0]
+     - ``in_data``
+   * - [511:256]
+     - ``err_data``
+   * - [515:512]
+     - ``in_exponent``
+   * - [519:516]
+     - ``err_frame``
+   * - [520]
+     - ``in_valid``
+   * - [521]
+     - ``in_first``
+   * - [522]
+     - ``err_valid``
+   * - [523]
+     - ``err_first``
+   * - [543:524]
+     - zero
+
+.. list-table:: ``expect.hex``
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - [319:0]
+     - ``out_data``
+   * - [323:320]
+     - ``out_frame``
+   * - [324]
+     - ``out_valid``
+   * - [325]
+     - ``out_first``
+   * - [326]
+     - ``out_data`` of this line is not compared
+   * - [335:327]
+     - zero
+
+``out_valid`` and ``out_first`` are compared on every line, and ``out_frame`` and ``out_data`` only
+where ``out_valid`` is expected to be 1. Bit 326 marks output beats whose value depends on when a
+tap write during traffic landed. The stimulus ends with at least 100 idle lines, after which
+every output and tap write has drained. In the cases ``gaps`` and ``cut`` the fields that the
+block must ignore (data without a valid beat, exponent and frame number off the first beat) carry
+random values.
+
+At line 0 the model stands as after a core reset long past: the blackout is over, frame
+numbering and the count of accepted error frames are at 0, every counter is zero, the sweep grid
+is undefined until the first frame start, and the taps are as ``setup.hex`` left them.
+
+Figures
+~~~~~~~
+
+.. list-table:: ``figures.txt``
+   :header-rows: 1
+
+   * - name
+     - value
+   * - ``stimulus_lines``
+     - lines of ``stim.hex`` and ``expect.hex``
+   * - ``max_tap_latency_cycles``, ``min_tap_latency_cycles``
+     - cycles from an applied slot's second error beat to its last tap write
+   * - ``max_out_latency_cycles``, ``min_out_latency_cycles``
+     - cycles from a bin pair's second input beat to its second output beat
+   * - ``applied_slots``
+     - error slots applied to the taps
+   * - ``dropped_slots``
+     - error slots dropped by the age check
+   * - ``replaced_slots``
+     - error slots dropped when a new frame took over their buffer
+
+Every slot dropped either way adds 8 to ``ERR_DROPPED``, one for each lane. The testbench does not
+read ``figures.txt``.
+
+Cases
+-----
+
+The testbench runs one case for each ``+test=NAME``. Every case keeps its tap latency within 76
+cycles, and in every case the output latency is 10 cycles for each bin pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - traffic
+   * - ``workload``
+     - Preset, ``STEP`` 5 with ``ADAPT``, ``REF_EXP`` 4 and 64 random tap writes over every
+       partition and term. 40 contiguous input frames of full-range data with exponents 3 to 5,
+       and error frames for frames 0 to 36 three frames later (first beat 197 cycles after the
+       input frame's), with errors from -20 to 20. 64 taps and every register are checked.
+   * - ``gaps``
+     - As ``workload``, with 0 to 2 idle frame periods between input frames, loop delays of 2 to
+       4 frames, and error beats valid on about 70% of cycles.
+   * - ``stop``
+     - 10 contiguous frames, then 10 frame periods without input while error frames for frames 6
+       to 9 are applied by the gradient unit's own reads, then 4 frames on the same grid.
+   * - ``late``
+     - Loop delays of 4, 5 and 6 frames and error pauses of 64 cycles and more. Error frames that
+       start 252 cycles after their input frame are applied whole, and those that start 253,
+       261 and 319 cycles after it are accepted with every slot dropped.
+   * - ``phase``
+     - Error frames whose first beat comes at beats 60, 61, 62 and 63 of input frame n+2, under
+       continuous traffic.
+   * - ``exponent``
+     - Exponents that change every frame and include 0 and 15, ``REF_EXP`` 7, and error frames
+       accepted at beats 62 and 63 of frame n+2 and applied in frame n+4.
+   * - ``cut``
+     - Input frames cut by ``in_valid`` falling after 37 and after 20 beats and by an early first
+       beat, stray beats, rejected error frames for cut frames and for a rewritten history
+       entry, an error frame cut by a new first beat, and frames that start off the 64-cycle
+       grid. An error frame is accepted into a buffer whose previous frame still has 26 slots
+       pending, which are dropped at the takeover.
+   * - ``extremes``
+     - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
+       both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
+   * - ``apb``
+     - Traffic as in ``workload``, one tap write during traffic to a word whose update is in
+       flight in that frame (two acceptable values, the other half of the word with one), and
+       two tap reads of stable taps during traffic.
+
+.. list-table:: Figures of the cases
+   :header-rows: 1
+
+   * - case
+     - lines
+     - tap latency (cycles)
+     - applied
+     - dropped
+     - replaced
+   * - ``workload``
+     - 2731
+     - 66
+     - 1184
+     - 0
+     - 0
+   * - ``gaps``
+     - 2667
+     - 11 to 74
+     - 625
+     - 15
+     - 0
+   * - ``stop``
+     - 1835
+     - 66
+     - 448
+     - 0
+     - 0
+   * - ``late``
+     - 1902
+     - 11 to 66
+     - 101
+     - 219
+     - 0
+   * - ``phase``
+     - 1646
+     - 11 to 74
+     - 512
+     - 0
+     - 0
+   * - ``exponent``
+     - 1451
+     - 72 to 73
+     - 384
+     - 0
+     - 0
+   * - ``cut``
+     - 1339
+     - 11 to 75
+     - 309
+     - 0
+     - 26
+   * - ``extremes``
+     - 1134
+     - 66
+     - 384
+     - 0
+     - 0
+   * - ``apb``
+     - 1707
+     - 66
+     - 672
+     - 0
+     - 0
+
+Besides the model's own notes, the generator checks each case as it writes it. The model must be
+idle with no slot pending at the end, the drain must be at least 100 lines, ``ERR_DROPPED`` must
+equal 8 for each dropped or replaced slot, and the tap latency must stay within 76 cycles. For
+every error frame whose input frame and the four after it are whole and contiguous, each slot
+must be applied exactly when its second beat comes by edge T+2s+253, unless it was replaced or
+waited for the other buffer. For the case ``apb`` the generator tries the tap write at each of
+250 landing edges and requires exactly two final values, with every output that differs between
+them masked.
+
+Regenerating and checking
+-------------------------
+
+Run from the repository root:
+
+.. code-block:: text
+
+   python3 model/test_model.py          # self-tests of the model
+   python3 model/gen_cases.py           # writes tests/cases again and prints the figures
+   python3 model/gen_cases.py --check   # regenerates into a temporary folder and compares
+
+The check prints each file that differs and ends with ``N files checked, N differ``. It fails on
+any difference, so the folders must never be edited by hand. A change of the model or of a case
+is followed by a regeneration. The seeds of the cases are fixed in the generator, and a full run
+takes about ten seconds.
+
+Testbench
+---------
+
+The testbench's runs are described in the testbench itself.

@@ -1,0 +1,358 @@
+import sys
+import traceback
+
+from fdeq_model import (CTRL, LANES, SLOTS, Fdeq, PortInputs, UNITY_TAP, filter_side,
+                        gradient_delta, group_taps, identity_tap, pack_lanes, pack_tap, rshift,
+                        sat10, sat16, tap_index, updated_tap)
+
+SAMPLE = ((60, -70), (-45, 33))
+ERROR = ((15, -9), (-12, 7))
+
+
+def beat(x, y):
+    return (x, y)
+
+
+def taps_with(term, tap, output=0):
+    taps = [[(0, 0)] * 4 for _ in range(2)]
+    taps[output][term] = tap
+    return taps
+
+
+def test_unity_tap_passes_input():
+    for sample in ((0, 0), (1, -1), (127, -128), (-128, 127), (-37, 90)):
+        pair = (beat(sample, (5, 6)), beat((7, 8), (9, 10)))
+        zx, zy = filter_side(taps_with(0, (UNITY_TAP, 0)), pair, 0, 0)
+        assert zx == sample
+        assert zy == (0, 0)
+
+
+def test_minus_128_plain_and_conjugated():
+    # a tap of (-8192, -8192) is hr = hi = -128, and every input part is -128
+    tap = (-8192, -8192)
+    full = (-128, -128)
+    pair = (beat(full, full), beat(full, full))
+
+    plain, _ = filter_side(taps_with(0, tap), pair, 0, 0)
+    assert plain == (0, 128)
+    conjugated, _ = filter_side(taps_with(2, tap), pair, 0, 0)
+    assert conjugated == (128, 0)
+    conjugated_other_side, _ = filter_side(taps_with(3, tap), pair, 1, 0)
+    assert conjugated_other_side == (128, 0)
+
+    assert gradient_delta(full, pair, 0, 0, 0, 4) == (32768, 0)
+    assert gradient_delta(full, pair, 0, 2, 0, 4) == (0, 32768)
+    assert gradient_delta(full, pair, 1, 3, 0, 4) == (0, 32768)
+
+
+def test_sat10_both_ways():
+    assert sat10(511) == 511
+    assert sat10(512) == 511
+    assert sat10(-512) == -512
+    assert sat10(-513) == -512
+
+    pair = (beat((127, -128), (0, 0)), beat((0, 0), (0, 0)))
+    zx, _ = filter_side(taps_with(0, (UNITY_TAP, 0)), pair, 0, 4)
+    assert zx == (511, -512)
+    zx, _ = filter_side(taps_with(0, (UNITY_TAP, 0)), pair, 0, -4)
+    assert zx == (8, -8)
+
+
+def test_rshift_rounding():
+    assert rshift(-5, 0) == -5
+    assert rshift(32768, 0) == 32768
+    assert rshift(3, 1) == 2
+    assert rshift(1, 1) == 1
+    assert rshift(-1, 1) == 0
+    assert rshift(-3, 1) == -1
+    assert rshift(1 << 22, 23) == 1
+    assert rshift((1 << 22) - 1, 23) == 0
+    assert rshift(-(1 << 22), 23) == 0
+    assert rshift(-(1 << 22) - 1, 23) == -1
+    assert rshift(65535, 23) == 0
+
+
+def test_sat16():
+    assert sat16(32767) == 32767
+    assert sat16(32768) == 32767
+    assert sat16(-32768) == -32768
+    assert sat16(-32769) == -32768
+
+
+def test_groups():
+    assert group_taps(1, 2) == [(2, 0), (2, 1), (3, 0), (3, 1)]
+    assert group_taps(3, 4) == [(3, 0), (3, 1)]
+    assert group_taps(5, 8) == [(2, 1)]
+
+
+def applied_visits(error_beat):
+    """Visits that apply slot 0 of an error frame for frame 0 started at beat error_beat of frame 2."""
+    model = Fdeq()
+    model.apb_write(CTRL, 0x52)
+    model.apb_write(CTRL, 0x51)
+    data = pack_lanes([((1, 2), (3, 4))] * 8)
+    error = pack_lanes([((5, -6), (7, 8))] * 8)
+    error_start = 128 + error_beat
+    for edge in range(6 * 64):
+        first_input = edge % 64 == 0 and edge < 5 * 64
+        in_valid = int(edge < 5 * 64)
+        err_valid = int(error_start <= edge < error_start + 64)
+        model.step(PortInputs(in_valid, int(first_input), 4, data,
+                              err_valid, int(edge == error_start), 0, error))
+    assert not model.ambiguities
+    return [edge for edge, slot, outcome, _ in model.visit_log if slot == 0 and outcome == "applied"]
+
+
+def test_store_write_before_visit_is_applied():
+    # second beat at 189, store write at 192, visit of slot 0 in frame 3 at 193
+    assert applied_visits(60) == [193]
+
+
+def test_store_write_on_visit_edge_waits_a_sweep():
+    # second beat at 190, store write at 193, the same edge as the visit
+    assert applied_visits(61) == [257]
+
+
+def drive(model, lines):
+    """Steps the model through (in_first, err_valid, err_first, err_frame) tuples, input always valid."""
+    data = pack_lanes([((1, 2), (3, 4))] * 8)
+    for in_first, err_valid, err_first, err_frame in lines:
+        model.step(PortInputs(1, in_first, 4, data, err_valid, err_first, err_frame, data))
+
+
+def test_blackout_after_core_reset():
+    model = Fdeq()
+    model.core_reset()
+    model.apb_write(CTRL, 0x51)
+
+    # a frame that starts at the first edge is not seen
+    lines = [(int(edge == 0), 0, 0, 0) for edge in range(64)]
+    lines += [(int(edge % 64 == 0), 0, 0, 0) for edge in range(64, 5 * 64)]
+    for edge in range(250, 314):
+        lines[edge] = (lines[edge][0], 1, int(edge == 250), 0)
+    drive(model, lines)
+    assert model.frame_count == 4
+    assert model.err_rejected == 1
+
+    lines = [(int(edge % 64 == 0), 1, int(edge == 330), 1) for edge in range(320, 394)]
+    drive(model, lines)
+    assert model.err_accepted == 1
+    assert not model.ambiguities
+
+
+def frames_seen_after_reset(first_edge, third_edge_taken=False):
+    model = Fdeq()
+    model.core_reset(third_edge_taken)
+    drive(model, [(int(edge == first_edge), 0, 0, 0) for edge in range(first_edge + 64)])
+    return model.frame_count, len(model.ambiguities)
+
+
+def test_third_edge_after_reset():
+    assert frames_seen_after_reset(1) == (0, 0)
+    assert frames_seen_after_reset(2) == (0, 1)
+    assert frames_seen_after_reset(2, third_edge_taken=True) == (1, 1)
+    assert frames_seen_after_reset(3) == (1, 0)
+
+
+# traffic with one sample and one error value in every lane
+
+def adapting_model():
+    model = Fdeq()
+    model.apb_write(CTRL, 0x02)
+    model.apb_write(CTRL, 0x01)
+    return model
+
+
+def error_beats(start, number, length=64, pauses=None):
+    """Edges of an error frame's beats, with pauses mapping a beat to the idle cycles before it."""
+    pauses = pauses or {}
+    edges = []
+    edge = start
+    for beat in range(length):
+        if beat > 0:
+            edge += 1 + pauses.get(beat, 0)
+        edges.append(edge)
+    return number, edges
+
+
+def traffic(model, stop, frames, errors=(), actions=None):
+    """Steps the model to edge stop with 64-beat input frames at the given first edges."""
+    inputs = {}
+    for start in frames:
+        for beat in range(64):
+            inputs[start + beat] = int(beat == 0)
+    error_lines = {}
+    for number, edges in errors:
+        for beat, edge in enumerate(edges):
+            error_lines[edge] = (int(beat == 0), number if beat == 0 else 0)
+    data = pack_lanes([SAMPLE] * LANES)
+    error = pack_lanes([ERROR] * LANES)
+    actions = actions or {}
+    while model.edge < stop:
+        edge = model.edge
+        if edge in actions:
+            actions[edge](model)
+        first, number = error_lines.get(edge, (0, 0))
+        model.step(PortInputs(int(edge in inputs), inputs.get(edge, 0), 0, data,
+                              int(edge in error_lines), first, number, error))
+    assert not model.ambiguities, model.ambiguities
+
+
+def outcomes(model, acceptance):
+    seen = {}
+    for edge, slot, outcome, owner in model.visit_log:
+        if owner == acceptance:
+            seen.setdefault(outcome, []).append(slot)
+    return seen
+
+
+def expected_tap(term, side, output, start):
+    """A tap after one update from start by the error and sample of every lane."""
+    pair = (SAMPLE, SAMPLE)
+    delta = gradient_delta(ERROR[output], pair, side, term, 0, 0)
+    return updated_tap(start, delta)
+
+
+def test_output_timing():
+    model = adapting_model()
+    traffic(model, 100, [10])
+    second_beats = {slot: 10 + 2 * slot + 1 for slot in range(SLOTS)}
+    for edge, slot, side, line in model.filter_log:
+        assert edge == second_beats[slot] + 3 + side
+        assert line == second_beats[slot] + 9 + side
+    assert len(model.filter_log) == 2 * SLOTS
+
+
+def test_takeover_drops_pending_slots():
+    # frame 0's errors are visited in frame 3 from edge 193, and the third accepted frame
+    # takes their buffer over with its slot 0 write at 204, four edges after its acceptance
+    model = adapting_model()
+    errors = [error_beats(133, 0), error_beats(198, 1, length=1), error_beats(200, 1)]
+    traffic(model, 500, [64 * frame for frame in range(6)], errors)
+    first = outcomes(model, 0)
+    assert first["applied"] == [0, 1, 2, 3, 4, 5]
+    assert first["replaced"] == list(range(6, SLOTS))
+    assert outcomes(model, 1) == {}
+    assert outcomes(model, 2) == {"applied": list(range(SLOTS))}
+    assert model.err_dropped == (SLOTS - 6) * LANES
+
+
+def late_frame_outcomes(delay):
+    """Outcomes of an error frame for frame 0 that starts delay cycles after it."""
+    model = adapting_model()
+    traffic(model, 800, [64 * frame for frame in range(10)], [error_beats(delay, 0)])
+    return {outcome: len(slots) for outcome, slots in outcomes(model, 0).items()}
+
+
+def test_loop_limit():
+    assert late_frame_outcomes(252) == {"applied": SLOTS}
+    assert late_frame_outcomes(253) == {"dropped": SLOTS}
+
+
+def test_held_age_rises_at_frame_start():
+    # accepted at age 3 one cycle before frame 4 starts, taken over after it
+    assert late_frame_outcomes(255) == {"dropped": SLOTS}
+
+
+def test_age_saturates_over_long_pause():
+    # slots 2 and later arrive in frame 19, when frame 0 is 19 frames old
+    model = adapting_model()
+    errors = [error_beats(133, 0, pauses={4: 17 * 64})]
+    traffic(model, 1700, [64 * frame for frame in range(24)], errors)
+    assert outcomes(model, 0) == {"applied": [0, 1], "dropped": list(range(2, SLOTS))}
+    assert model.err_dropped == (SLOTS - 2) * LANES
+
+
+def stopped_input_outcomes(frames):
+    """Outcomes of an error frame for frame 0 after input stops with frame frames - 1."""
+    model = adapting_model()
+    traffic(model, 64 * frames + 300, [64 * frame for frame in range(frames)],
+            [error_beats(64 * frames + 100, 0)])
+    return {outcome: len(slots) for outcome, slots in outcomes(model, 0).items()}
+
+
+def test_age_check_counts_stored_latest():
+    assert stopped_input_outcomes(4) == {"applied": SLOTS}
+    assert stopped_input_outcomes(5) == {"dropped": SLOTS}
+
+
+def test_first_accepted_buffer_applied_first():
+    # the second frame (buffer 1) writes slot 0 only, the third (buffer 0) writes it two
+    # cycles later, and both are pending at the visit of slot 0 in frame 5
+    model = adapting_model()
+    errors = [error_beats(133, 0), error_beats(261, 2, length=2), error_beats(263, 3)]
+    traffic(model, 600, [64 * frame for frame in range(8)], errors)
+    zero = [entry for entry in model.visit_log if entry[1] == 0 and entry[3] > 0]
+    assert zero == [(321, 0, "waited", 2), (321, 0, "applied", 1), (385, 0, "applied", 2)]
+    assert outcomes(model, 2)["applied"] == list(range(1, SLOTS)) + [0]
+
+
+def tap_after_write(landing_edge):
+    """Taps of word (partition 2, term 0, slot 0, side 0) after an APB write of its x half.
+
+    Slot 0 is visited at 193, so the update reads the word at 196 and writes it at 199. The
+    macro is free before that write only, because the sweep writes it on every later cycle.
+    """
+    model = adapting_model()
+    written = tap_index(2, 0, 0, 0, 0)
+    actions = {}
+    if landing_edge is not None:
+        actions[landing_edge] = lambda model: model.request_tap_write(written, pack_tap((-700, 900)))
+    traffic(model, 400, [64 * frame for frame in range(4)], [error_beats(133, 0)], actions)
+    return model.taps[written], model.taps[written + 1]
+
+
+def test_apb_write_cancels_own_half():
+    x_tap, y_tap = tap_after_write(None)
+    assert x_tap == expected_tap(0, 0, 0, (UNITY_TAP, 0))
+    assert y_tap == expected_tap(0, 0, 1, (0, 0)) != (0, 0)
+
+    assert tap_after_write(196) == (expected_tap(0, 0, 0, (-700, 900)), y_tap)
+    assert tap_after_write(197) == ((-700, 900), y_tap)
+    assert tap_after_write(198) == ((-700, 900), y_tap)
+
+
+def test_preset_cancels_update_in_flight():
+    # the preset runs from 197 to 260 and writes words 62 and 63 between the reads (258,
+    # 259) and the writes (261, 262) of slot 31, while the second frame's update of slot 0
+    # reads word 0 after the preset and lands
+    model = adapting_model()
+
+    # taps that only the preset restores
+    for index in range(0, 4096, 3):
+        model.taps[index] = (1000, -1000)
+
+    errors = [error_beats(133, 0), error_beats(197, 1)]
+    actions = {197: lambda model: model.request_preset()}
+    traffic(model, 400, [64 * frame for frame in range(5)], errors, actions)
+
+    for partition in range(LANES):
+        for slot in range(SLOTS):
+            for side in range(2):
+                for output in range(2):
+                    tap = model.taps[tap_index(partition, 0, slot, side, output)]
+                    assert tap == identity_tap(0, output)
+        updated = model.taps[tap_index(partition, 1, 0, 0, 1)]
+        assert updated == expected_tap(1, 0, 1, identity_tap(1, 1))
+
+
+def main():
+    tests = [(name, test) for name, test in sorted(globals().items())
+             if name.startswith("test_") and callable(test)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except AssertionError:
+            failed += 1
+            frame = traceback.extract_tb(sys.exc_info()[2])[-1]
+            print("FAILED %s, line %d: %s" % (name, frame.lineno, frame.line))
+        except Exception as error:
+            failed += 1
+            print("FAILED %s: %s: %s" % (name, type(error).__name__, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
