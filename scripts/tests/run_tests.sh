@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# Runs the check scripts on small databases built from the kit, clean and with planted faults.
+set -u
+cd "$(dirname "$0")/../.."
+scripts=scripts
+work=build/checks/tests
+mkdir -p "$work"
+passed=0
+failed=0
+
+odb_python="openroad -python -exit -no_splash"
+# expect STATUS TEXT COMMAND...: the exit status (0 or 1) and a line that the output must hold
+expect() {
+  local status=$1 text=$2
+  shift 2
+  local output rc
+  output=$("$@" 2>&1)
+  rc=$?
+  if [ "$rc" -eq "$status" ] && grep -qF -- "$text" <<<"$output"; then
+    passed=$((passed + 1))
+    echo "ok      $*"
+  else
+    failed=$((failed + 1))
+    echo "FAILED  $* (exit $rc, wanted $status and '$text')"
+    sed 's/^/        /' <<<"$output" | tail -20
+  fi
+}
+
+# clean databases
+for level in fdeq_part fdeq; do
+  if [ "$level" = fdeq_part ]; then flops=8800; else flops=40; fi
+  python3 $scripts/tests/test_design.py $level $work/$level.v --flops $flops || exit 1
+  TEST_LEVEL=$level TEST_OUT=$work openroad -exit -no_splash -threads 4 $scripts/tests/build_test_db.tcl \
+    >$work/$level.log 2>&1 || { echo "building the $level database failed, see $work/$level.log"; exit 1; }
+done
+python3 $scripts/tests/test_design.py fdeq_part $work/slvt.v --flops 200 --slvt-share 2.0 || exit 1
+cat $work/fdeq_part.v $work/fdeq.v >$work/two_modules.v
+: >$work/empty.odb
+: >$work/part_syncs.txt
+printf 'u_apb_reset.stage_first\nu_apb_reset.stage_last\n' >$work/top_syncs.txt
+printf 'u_apb_reset.stage_first\nu_spine.chain17_reg_7\n' >$work/top_bad_syncs.txt
+printf 'set top_routing_layer M6\n' >$work/part_setup.tcl
+printf 'set top_routing_layer M5\n' >$work/part_bad_setup.tcl
+printf 'set top_routing_layer M7\n' >$work/top_setup.tcl
+for fault in pin_west macro_r0 halo chain_clock chain_sync chain_break unstitched utilization layer slvt banned \
+  moved resized; do
+  $odb_python $scripts/tests/damage.py $work/fdeq_part.odb $work/part_$fault.odb $fault >/dev/null || exit 1
+done
+for fault in notch channel rotated order pin_apb chain_mix; do
+  $odb_python $scripts/tests/damage.py $work/fdeq.odb $work/top_$fault.odb $fault >/dev/null || exit 1
+done
+
+# floorplan of the partition
+floorplan="$odb_python $scripts/check_floorplan.py"
+part="--halo 2 --flow-setup $work/part_setup.tcl --sync-list $work/part_syncs.txt"
+top="--halo 1 --flow-setup $work/top_setup.tcl --sync-list $work/top_syncs.txt"
+expect 0 "PASS check_floorplan fdeq_part" $floorplan $part fdeq_part $work/fdeq_part.odb
+expect 1 "is missing or empty" $floorplan $part fdeq_part $work/absent.odb
+expect 1 "is missing or empty" $floorplan $part fdeq_part $work/empty.odb
+expect 1 "holds fdeq, not fdeq_part" $floorplan $part fdeq_part $work/fdeq.odb
+expect 1 "FAIL signal pins on the south edge: 218 of 219" $floorplan $part fdeq_part $work/part_pin_west.odb
+expect 1 "FAIL u_bank.u_tap_0 in the west column: R0, pins west" $floorplan $part fdeq_part $work/part_macro_r0.odb
+expect 1 "FAIL least clearance between a macro and a row or cell: 1.000 um" $floorplan $part fdeq_part $work/part_halo.odb
+expect 0 "PASS least clearance between a macro and a row or cell: 1.000 um" $floorplan fdeq_part $work/part_halo.odb --no-chains --flow-setup $work/part_setup.tcl --sync-list $work/part_syncs.txt
+expect 1 "clocks clk tap_valid" $floorplan $part fdeq_part $work/part_chain_clock.odb
+expect 1 "synchronizer stages 1" $floorplan $part fdeq_part $work/part_chain_sync.odb
+expect 1 "ends before scan_out" $floorplan $part fdeq_part $work/part_chain_break.odb
+expect 1 "FAIL chain 1: not stitched" $floorplan $part fdeq_part $work/part_unstitched.odb
+expect 0 "PASS chain 1: not stitched (limit stitched, waived at this stage)" $floorplan $part fdeq_part $work/part_unstitched.odb --no-chains
+expect 1 "FAIL utilization" $floorplan $part fdeq_part $work/part_utilization.odb
+expect 1 "FAIL top signal routing layer (database): M7" $floorplan $part fdeq_part $work/part_layer.odb
+expect 1 "FAIL top signal routing layer (build/checks/tests/part_bad_setup.tcl): M5" $floorplan fdeq_part $work/fdeq_part.odb --flow-setup $work/part_bad_setup.tcl --sync-list $work/part_syncs.txt
+expect 1 "FAIL synchronizer list: build/checks/tests/absent.txt missing" $floorplan fdeq_part $work/fdeq_part.odb --flow-setup $work/part_setup.tcl --sync-list $work/absent.txt
+expect 1 "FAIL synchronizer registers listed in build/checks/tests/part_syncs.txt: 0" $floorplan fdeq $work/fdeq.odb --flow-setup $work/top_setup.tcl --sync-list $work/part_syncs.txt
+
+# floorplan of the top
+expect 0 "PASS check_floorplan fdeq" $floorplan $top fdeq $work/fdeq.odb
+expect 1 "FAIL instances, pins and rows in the notch" $floorplan $top fdeq $work/top_notch.odb
+expect 1 "FAIL channel u_part_3 to u_part_4: 15.98 um" $floorplan $top fdeq $work/top_channel.odb
+expect 1 "FAIL u_part_6 at" $floorplan $top fdeq $work/top_rotated.odb
+expect 1 "FAIL lower row west to east: u_part_0 u_part_2 u_part_1" $floorplan $top fdeq $work/top_order.odb
+expect 1 "FAIL APB pins on the north edge: 82 of 83" $floorplan $top fdeq $work/top_pin_apb.odb
+expect 1 "clocks clk pclk" $floorplan $top fdeq $work/top_chain_mix.odb
+expect 1 "synchronizer stages 1" $floorplan fdeq $work/fdeq.odb --flow-setup $work/top_setup.tcl --sync-list $work/top_bad_syncs.txt
+
+# cells
+report="$odb_python $scripts/cell_report.py"
+expect 0 "PASS SLVT share: 9.0%" $report $work/fdeq_part.odb
+expect 0 "PASS SLVT share: 9.0%" python3 $scripts/cell_report.py $work/fdeq_part.v
+expect 1 "FAIL SLVT share" python3 $scripts/cell_report.py $work/slvt.v
+expect 1 "FAIL SLVT share" $report $work/part_slvt.odb
+expect 0 "PASS SLVT flip-flops: 1" $report $work/part_banned.odb
+expect 1 "FAIL banned cells: 2" $report --eco $work/part_banned.odb
+expect 0 "PASS banned cells: 0" $report --eco $work/fdeq_part.odb
+expect 1 "only a flat netlist is read" python3 $scripts/cell_report.py $work/two_modules.v
+expect 1 "is missing or empty" $report $work/empty.odb
+expect 1 "PDK_ROOT is not set" env -u PDK_ROOT python3 $scripts/cell_report.py $work/fdeq_part.v
+
+# instance changes
+changes="$odb_python $scripts/eco_changes.py"
+expect 0 "PASS instances changed: 0.00%" $changes $work/fdeq_part.odb $work/fdeq_part.odb
+expect 0 "PASS instances changed: 0.02%" $changes $work/fdeq_part.odb $work/part_banned.odb
+expect 1 "FAIL instances changed: 5.22%" $changes $work/fdeq_part.odb $work/part_moved.odb
+expect 1 "FAIL instances changed: 5.22%" $changes $work/fdeq_part.odb $work/part_resized.odb
+expect 1 "holds fdeq_part and" $changes $work/fdeq_part.odb $work/fdeq.odb
+expect 1 "not one of each" $changes $work/fdeq_part.odb $work/fdeq_part.v
+
+# updated kit
+platform=$FLOW_HOME/platforms/asap7
+expect 0 "M4           1.89434E-01 -> 2.04589E-01  +8.0%" python3 $scripts/eco_kit.py --output $work/kit_eco
+sed '80s/.*/0.018 9.49676e-05 oops 0.0156435/' $platform/rcx_patterns.rules >$work/bad.rules
+expect 1 "bad.rules:80: table row not understood" python3 $scripts/eco_kit.py --output $work/kit_bad --rules $work/bad.rules
+grep -v 'layer M5' $platform/setRC.tcl >$work/bad_setRC.tcl
+expect 1 "no set_layer_rc for M5" python3 $scripts/eco_kit.py --output $work/kit_bad --set-rc $work/bad_setRC.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
