@@ -194,7 +194,7 @@ ignore writes.
      - ``ERR_DROPPED``
      - RO
      - 0
-     - bin pairs dropped by the age check, over all lanes, wrapping
+     - bin pairs dropped by the age check or at a buffer takeover, over all lanes, wrapping
    * - 0x024
      - ``ERR_ENERGY``
      - RO

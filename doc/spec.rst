@@ -209,7 +209,10 @@ The error of slot s, whose second beat is sampled at edge W, is written to the e
 edge W+3 and sets the slot's written flag in its buffer. The gradient unit visits slot s with a
 read of the error and input stores once every 64 cycles. The visits of slot s fall on the edges
 at which beat 2s+1 of an input frame is sampled at the port. Between frames they continue on the
-grid of the latest frame start, so they run on when input stops. At a visit the gradient unit
+grid of the latest frame start, so they run on when input stops. The partitions learn of a frame
+start at edge T+2 (T samples the first beat), so a frame that starts off the grid moves the visits
+from that edge on. Up to edge T+1 the old grid still holds, and slot 0 of such a frame is first
+visited at T+65. At a visit the gradient unit
 applies the slot of the buffer whose written flag is set, when the store write came at an earlier
 edge (a write at the edge of the visit counts as not yet written). Consecutive error frames write
 one slot at least 64 cycles apart, so on the grid at most one buffer of a slot is pending at a
