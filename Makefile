@@ -1,0 +1,95 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# levels and their sources
+LEVELS := fdeq_part
+fdeq_part_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+fdeq_part_SDC = constraints/fdeq_part_func.sdc constraints/fdeq_part_shift.sdc
+
+-include flow/fdeq.mk
+
+# stages after synthesis: name, database, script, input
+STAGES := \
+  floorplan:2_floorplan:floorplan:1_synth.v \
+  place:3_place:place:2_floorplan.odb \
+  cts:4_cts:clock:3_place.odb \
+  route:5_route:route:4_cts.odb \
+  final:6_final:final:5_route.odb
+
+TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
+LIBRARY = flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
+
+.PHONY: help ci-part FORCE
+help:
+	@echo "make LEVEL-STAGE       bring a stage up to date (STAGE: synth $(foreach s,$(STAGES),$(word 1,$(subst :, ,$s))))"
+	@echo "make do-LEVEL-STAGE    rerun one stage from the saved stage before it"
+	@echo "make clean-LEVEL       remove build/LEVEL"
+	@echo "make ci-part           synthesis, floorplan and placement of fdeq_part with their checks"
+	@echo "levels: $(LEVELS); THREADS=$(THREADS)"
+
+FORCE:
+
+# A fingerprint is rewritten only when the content of a stage's inputs
+# changes, so that make decides by content rather than by time.
+define fingerprint
+	@mkdir -p $(dir $(1))
+	@{ sha1sum $(2); echo "$(TOOLS)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run_tool
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$($(1)_RTL)" QT_QPA_PLATFORM=offscreen \
+	  /usr/bin/time -f "%e s %M kB" -o $(BUILD)/$(1)/logs/$(2).time $(3) \
+	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	@echo "$(1): $(2) done in $$(cat $(BUILD)/$(1)/logs/$(2).time)"
+endef
+
+openroad = openroad -exit -no_init -no_splash -threads $(THREADS) $(1)
+
+define synth_rules
+$(BUILD)/$(1)/inputs/synth: FORCE
+	$$(call fingerprint,$$@,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_INPUTS) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/inputs/synth
+	$$(call run_tool,$(1),1_synth,yosys -c flow/lib/synth.tcl)
+
+.PHONY: $(1)-synth do-$(1)-synth clean-$(1)
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+do-$(1)-synth:
+	$$(call run_tool,$(1),1_synth,yosys -c flow/lib/synth.tcl)
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# $(1) level, $(2) stage, $(3) database, $(4) script, $(5) database before
+define stage_rules
+$(BUILD)/$(1)/inputs/$(2): $(5) FORCE
+	$$(call fingerprint,$$@,$(5) $$(wildcard $(BUILD)/$(1)/1_synth_scan_exclude.txt) $$($(1)_SDC) $$($(1)_INPUTS) $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/$(4).tcl)
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/inputs/$(2)
+	$$(call run_tool,$(1),$(3),$$(call openroad,flow/$(1)/$(4).tcl))
+
+.PHONY: $(1)-$(2) do-$(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(3).odb
+do-$(1)-$(2):
+	$$(call run_tool,$(1),$(3),$$(call openroad,flow/$(1)/$(4).tcl))
+endef
+
+# a stage is defined once its script exists
+stage_if_scripted = $(if $(wildcard flow/$(1)/$(word 3,$(2)).tcl),$(call stage_rules,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(BUILD)/$(1)/$(word 4,$(2))))
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_if_scripted,$(level),$(subst :, ,$(stage))))))
+
+# the partition up to placement, with the checks each stage makes
+ci-part: fdeq_part-place
+	@cat $(BUILD)/fdeq_part/reports/3_place_summary.txt
