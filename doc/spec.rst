@@ -212,15 +212,18 @@ at which beat 2s+1 of an input frame is sampled at the port. Between frames they
 grid of the latest frame start, so they run on when input stops. The partitions learn of a frame
 start at edge T+2 (T samples the first beat), so a frame that starts off the grid moves the visits
 from that edge on. Up to edge T+1 the old grid still holds, and slot 0 of such a frame is first
-visited at T+65. At a visit the gradient unit
+visited at T+65. A visit of the old grid at edge T or T+1 cannot take its old taps, because the
+filter reads the new frame's words in the cycles it needs. Such a visit is cancelled, and its slot
+stays pending with its flag set for the new grid. At a visit the gradient unit
 applies the slot of the buffer whose written flag is set, when the store write came at an earlier
 edge (a write at the edge of the visit counts as not yet written). Consecutive error frames write
 one slot at least 64 cycles apart, so on the grid at most one buffer of a slot is pending at a
 visit. When a frame starts off the grid both can be, and the visit then takes the buffer accepted
 first and leaves the other for the next visit.
 
-At the visit the slot's age is checked. With w = 1 if slot s of the latest input frame F has been
-written to the input store (else 0), the input store holds slot s of frames c-4 to c-1 for
+At the visit the slot's age is checked. F is the latest input frame whose first beat has reached
+the partitions (edge T+2). With w = 1 if slot s of frame F has been written to the input store
+(else 0), the input store holds slot s of frames c-4 to c-1 for
 c = F + w, and the buffer's age gives c - n = A + w without wrapping modulo 16. The slot is
 applied when 1 <= A + w <= 4, and otherwise dropped and counted. Either way its written flag is
 cleared. Flags are cleared only by a visit, by the takeover above and by the core reset. The order of the input
@@ -230,7 +233,8 @@ next frame to the same location, follows from the visit falling three cycles ahe
 The old tap values come from the filter's tap register when the filter reads the word, which is
 always the case with continuous input. In a cycle in which the filter reads nothing the gradient
 unit reads the word itself. The new values are written 6 cycles after the visit for side 0 and
-7 cycles after it for side 1. A write that is still in flight when the same word is visited
+7 cycles after it for side 1. With U = 8 a group holds one side, and its single multiplier
+forms the x and y products one after the other, so that side is written 7 cycles after the visit. A write that is still in flight when the same word is visited
 again defers that visit's update by one sweep.
 
 For frames on the grid and error frames that are not cut, an error value is therefore in its taps
@@ -321,7 +325,8 @@ in the middle of a transfer.
      - 64 cycles of ``clk`` (61 ns, six ``pclk`` periods)
      - Clears the core: sequencer, history, pipelines, error-store flags, configuration and
        counters. Tap memories keep their contents. The input and error ports accept no beat,
-       ``out_valid`` is low, and APB accesses complete with ``pslverr``.
+       ``out_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, and APB accesses
+       complete with ``pslverr``.
    * - ``presetn``
      - 20 cycles of ``pclk`` (200 ns)
      - Clears the APB slave. The core runs on with its configuration. An access that the core
