@@ -39,9 +39,13 @@ that the specification gives for it, counted from the port edge of the beat that
    * - gradient read of the old taps, side b
      - v+3+b
    * - gradient tap write, side b
-     - v+6+b
+     - v+6+b, and v+7 for the single side of a group with ``UPDATE_FRAMES`` = 8
 
-Visits follow the grid of the latest input frame start. A visit sees the stores as they stood
+A frame start sampled at edge T reaches the partitions at T+2. Visits follow the grid of the
+latest start that has reached them, and the age check takes F from the same start. The buffer
+ages rise at T itself, so the check at T+1 takes a buffer's age as one lower. A frame that starts
+off the grid cancels a visit of the old grid at T or T+1, and the slot keeps its written flag
+for the new grid, which first visits slot 0 at T+65. A visit sees the stores as they stood
 before its edge, and on every edge tap writes come before tap reads, so a read returns a word
 written on the same edge. A tap is kept as one value, and the word of two taps matters only for
 the write port and for cancellation. An APB tap write lands at the first edge at which the
@@ -55,8 +59,8 @@ placed at an edge chosen by the generator. Scan is not modelled. A core reset is
 edge count from the release, with a switch for the third edge, which may go either way.
 
 The model also logs what the cases need for their figures: the edge of every visit and its
-outcome, every tap write, the latency of every output pair, and the latency from each applied
-error slot's second beat to its last tap write.
+outcome (cancelled visits included), every tap write, the latency of every output pair, and the
+latency from each applied error slot's second beat to its last tap write.
 
 Undefined situations
 ~~~~~~~~~~~~~~~~~~~~
@@ -69,8 +73,6 @@ any case in which one occurs.
 
    * - situation
      - open point
-   * - input frame starts on an edge at which the old grid visits a pending slot
-     - whether that visit is made on the old grid or lost
    * - visit of a slot whose previous update is still being written (frames off the grid)
      - whether the deferral applies to any update of the slot or only to the same macro word,
        and when the age is checked
@@ -86,9 +88,11 @@ any case in which one occurs.
    * - error first beat within three edges of the end of the 320-cycle blackout
      - the blackout is not given to the edge
 
-Two outcomes that the specification does define can still exceed the 76-cycle tap bound: a slot
-that waits a sweep because both buffers are pending, and a slot visited late after an off-grid
-frame start. The generator refuses any case whose tap latency exceeds 76 cycles.
+Some outcomes that the specification does define can still exceed the 76-cycle tap bound: a
+slot that waits a sweep because both buffers are pending, a slot whose visit is cancelled, and a
+slot left pending when a frame starts off the grid, which waits for the new grid (until T+65 for
+slot 0). The generator refuses any case whose tap latency exceeds 76 cycles, off-grid starts
+included.
 
 Self-tests
 ~~~~~~~~~~
@@ -120,6 +124,14 @@ Self-tests
        dropped
    * - ``test_first_accepted_buffer_applied_first``
      - with both buffers pending, the one accepted first is applied
+   * - ``test_off_grid_start_cancels_old_visits``
+     - a start off the grid cancels the old grid's visit at T+1 or at T, the slot is applied
+       on the new grid, and slot 0 is first visited at T+65
+   * - ``test_partitions_see_frame_two_edges_late``
+     - at T+1 of a start on the grid the age check still takes the previous frame as F, here
+       a frame cut after one beat (w = 0)
+   * - ``test_single_side_group_written_late``
+     - with ``UPDATE_FRAMES`` = 8 the single side is written 7 cycles after the visit
    * - ``test_apb_write_cancels_own_half``
      - an APB write in flight cancels its own half of the update, and the other half lands
    * - ``test_preset_cancels_update_in_flight``
@@ -304,6 +316,8 @@ Figures
      - error slots dropped by the age check
    * - ``replaced_slots``
      - error slots dropped when a new frame took over their buffer
+   * - ``cancelled_visits``
+     - visits of pending slots cancelled by a frame start off the grid
 
 Every slot dropped either way adds 8 to ``ERR_DROPPED``, one for each lane. The testbench does not
 read ``figures.txt``.
@@ -329,7 +343,10 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        4 frames, and error beats valid on about 70% of cycles.
    * - ``stop``
      - 10 contiguous frames, then 10 frame periods without input while error frames for frames 6
-       to 9 are applied by the gradient unit's own reads, then 4 frames on the same grid.
+       to 9 are applied by the gradient unit's own reads, then 4 frames on the same grid. After
+       a pause a frame is cut after one beat and the next starts on the grid at 1728. A second
+       error frame for frame 10 then has slot 0 applied at 1729, because the partitions still
+       see the cut frame, and slots 1 to 31 dropped.
    * - ``late``
      - Loop delays of 4, 5 and 6 frames and error pauses of 64 cycles and more. Error frames that
        start 252 cycles after their input frame are applied whole, and those that start 253,
@@ -344,7 +361,11 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - Input frames cut by ``in_valid`` falling after 37 and after 20 beats and by an early first
        beat, stray beats, rejected error frames for cut frames and for a rewritten history
        entry, an error frame cut by a new first beat, and frames that start off the 64-cycle
-       grid. An error frame is accepted into a buffer whose previous frame still has 26 slots
+       grid at 434 and 642. Slot 0 of the error frame for frame 3, written at 398, waits for
+       the grid of 434 and is dropped by the age check at 499, where the next frame's slot 0
+       waits a sweep behind it. The start at 642 cancels the visit of a pending slot at 643.
+       The slot is applied at 659, so the new frame is filtered with that word's old taps.
+       An error frame is accepted into a buffer whose previous frame still has 26 slots
        pending, which are dropped at the takeover.
    * - ``extremes``
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
@@ -363,10 +384,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - applied
      - dropped
      - replaced
+     - cancelled visits
    * - ``workload``
      - 2731
      - 66
      - 1184
+     - 0
      - 0
      - 0
    * - ``gaps``
@@ -375,10 +398,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 625
      - 15
      - 0
+     - 0
    * - ``stop``
-     - 1835
+     - 1902
      - 66
-     - 448
+     - 449
+     - 31
      - 0
      - 0
    * - ``late``
@@ -387,10 +412,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 101
      - 219
      - 0
+     - 0
    * - ``phase``
      - 1646
      - 11 to 74
      - 512
+     - 0
      - 0
      - 0
    * - ``exponent``
@@ -399,22 +426,26 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 384
      - 0
      - 0
-   * - ``cut``
-     - 1339
-     - 11 to 75
-     - 309
      - 0
+   * - ``cut``
+     - 1389
+     - 11 to 75
+     - 308
+     - 1
      - 26
+     - 1
    * - ``extremes``
      - 1134
      - 66
      - 384
      - 0
      - 0
+     - 0
    * - ``apb``
      - 1707
      - 66
      - 672
+     - 0
      - 0
      - 0
 

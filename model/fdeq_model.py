@@ -252,6 +252,7 @@ class Update:
     visit_edge: int
     error_edge: int
     deltas: dict
+    single_side: bool = False
     old: dict = field(default_factory=dict)
     cancelled: set = field(default_factory=set)
 
@@ -262,6 +263,9 @@ class Update:
         return self.visit_edge + FILTER_READ_LAG + side
 
     def write_edge(self, side):
+        # one multiplier forms both outputs of a single-side group, so it lands a cycle later
+        if self.single_side:
+            return self.visit_edge + TAP_WRITE_LAG + 1
         return self.visit_edge + TAP_WRITE_LAG + side
 
     def cancel_in_flight(self, edge, partition, term, slot, side, outputs):
@@ -309,10 +313,13 @@ class Fdeq:
         self.frame_serial = -1
         self.input_frame = None
         self.history = [HistoryEntry() for _ in range(8)]
-        self.grid_origin = None
         self.latest_frame = None
+        self.latest_start = None
+        self.starts_in_flight = []
+        self.grid_origin = None
+        self.partition_frame = None
         self.input_store = [[None] * SLOTS for _ in range(4)]
-        self.latest_written = {}
+        self.stored_edges = {}
 
         self.error_frame = None
         self.buffers = [ErrorBuffer(), ErrorBuffer()]
@@ -431,12 +438,10 @@ class Fdeq:
             if (port.in_valid and port.in_first) or (port.err_valid and port.err_first):
                 self.note("first beat on the third edge after reset")
 
+        self._reach_partitions(edge)
         self.visited = None
         starts_frame = self.takes_beats(edge) and port.in_valid and port.in_first
-        if starts_frame:
-            self._check_lost_visit(edge)
-        else:
-            self._visit(edge)
+        self._visit(edge, starts_frame and self._off_grid(edge))
 
         self._write_stores(edge)
         self.history_lookup = None
@@ -540,12 +545,16 @@ class Fdeq:
                 if self.error_slots[buffer][slot].written
                 and self.error_slots[buffer][slot].write_edge < edge]
 
-    def _check_lost_visit(self, edge):
-        slot = self._grid_slot(edge)
-        if slot is not None and self._pending_buffers(slot, edge):
-            self.note("frame start falls on a visit of pending slot %d of the old grid" % slot)
+    def _off_grid(self, edge):
+        return self.latest_start is not None and (edge - self.latest_start) % SWEEP_CYCLES != 0
 
-    def _visit(self, edge):
+    def _reach_partitions(self, edge):
+        while self.starts_in_flight and self.starts_in_flight[0][0] <= edge - 2:
+            start, number, serial, _ = self.starts_in_flight.pop(0)
+            self.grid_origin = start
+            self.partition_frame = (number, serial)
+
+    def _visit(self, edge, starting_off_grid):
         slot = self._grid_slot(edge)
         if slot is None:
             return
@@ -553,6 +562,14 @@ class Fdeq:
         if not pending:
             return
         pending.sort(key=lambda buffer: self.buffers[buffer].acceptance)
+
+        # an old-grid visit at T or T+1 of an off-grid start loses its tap reads to the
+        # filter, so the slot keeps its flag for the new grid
+        if starting_off_grid or any(start[3] for start in self.starts_in_flight):
+            for buffer in pending:
+                self.visit_log.append((edge, slot, "cancelled", self.buffers[buffer].acceptance))
+            return
+
         buffer = pending[0]
         self.visited = (buffer, slot)
         meta = self.buffers[buffer]
@@ -567,9 +584,12 @@ class Fdeq:
         entry = self.error_slots[buffer][slot]
         entry.written = False
 
-        written_edge = self.latest_written.get(slot)
+        # the buffer ages already count a start at the previous edge, which the partitions
+        # see only at the next one
+        age = meta.age - len(self.starts_in_flight)
+        written_edge = self.stored_edges.get(self.partition_frame[1], {}).get(slot)
         stored_latest = int(written_edge is not None and written_edge < edge)
-        if not 1 <= meta.age + stored_latest <= 4:
+        if not 1 <= age + stored_latest <= 4:
             self.err_dropped += LANES
             self.visit_log.append((edge, slot, "dropped", meta.acceptance))
             return
@@ -586,7 +606,7 @@ class Fdeq:
                     error = entry.errors[partition][side][output]
                     deltas[(partition, term, side, output)] = gradient_delta(
                         error, pairs[partition], side, term, self.step_size, meta.shift)
-        update = Update(slot, edge, entry.error_edge, deltas)
+        update = Update(slot, edge, entry.error_edge, deltas, self.update_frames == 8)
         sides = sorted({side for _, side in group_taps(meta.group, self.update_frames)})
         for side in sides:
             self.gradient_reads[update.read_edge(side)].append((update, side))
@@ -601,8 +621,7 @@ class Fdeq:
     def _write_stores(self, edge):
         for serial, number, slot, pairs in self.input_store_writes.pop(edge, []):
             self.input_store[number % 4][slot] = (serial, pairs)
-            if serial == self.latest_frame[1]:
-                self.latest_written[slot] = edge
+            self.stored_edges.setdefault(serial, {})[slot] = edge
 
         for buffer, acceptance, slot, errors, error_edge in self.error_store_writes.pop(edge, []):
             held = self.held[buffer]
@@ -715,9 +734,11 @@ class Fdeq:
         for meta in self.buffers + self.held:
             if meta is not None:
                 meta.age = min(MAX_AGE, meta.age + 1)
-        self.grid_origin = edge
+        self.starts_in_flight.append((edge, number, self.frame_serial, self._off_grid(edge)))
+        self.latest_start = edge
         self.latest_frame = (number, self.frame_serial)
-        self.latest_written = {}
+        for serial in [serial for serial in self.stored_edges if serial < self.frame_serial - 2]:
+            del self.stored_edges[serial]
         self.input_frame = InputFrame(number, self.frame_serial, shift)
         self.frame_log[self.frame_serial] = [edge, False]
 

@@ -461,6 +461,7 @@ def render_figures(model, length):
         ("applied_slots", count("applied")),
         ("dropped_slots", count("dropped")),
         ("replaced_slots", count("replaced")),
+        ("cancelled_visits", count("cancelled")),
     ]
     return ["%s %d" % figure for figure in figures]
 
@@ -546,6 +547,14 @@ def stop():
         case.error_frame(case.frame_starts[frame] + 3 * 64 + 5, frame)
     for frame in range(10, 14):
         case.error_frame(case.frame_starts[frame] + 2 * 64 + 5, frame)
+
+    # frame 14 is cut after its first beat and frame 15 starts on the grid at 1728. A
+    # second error frame for frame 10 is accepted at age 4. At slot 0's visit at 1729
+    # the partitions still see frame 14, which wrote no slot, so A + w = 4 and slot 0 is
+    # applied. The later slots are visited once frame 15 is seen and are dropped.
+    case.input_frame(1664, case.rng.randint(3, 5), length=1)
+    case.input_frame(1728, case.rng.randint(3, 5))
+    case.error_frame(1669, 10)
     case.check_taps(case.random_taps(2))
     case.check_registers()
     return case
@@ -645,32 +654,36 @@ def cut():
     case.input_frame(562, exponent_of(), length=20)
     stray_beats(586, 590)
     for frame in range(8):
-        case.input_frame(592 + 64 * frame, exponent_of())
+        case.input_frame(642 + 64 * frame, exponent_of())
 
     case.error_frame(133, 0)
     case.error_frame(197, 1)
     case.error_frame(330, 4)
+
+    # slot 0 is written at 398 and waits for the grid of frame 7, whose first visit of
+    # slot 0 at 499 follows frame 7's own slot 0 write, so the age check drops it
     case.error_frame(394, 3)
 
-    # frame 5 is cut at beat 30 by frame 7, and each of its written slots is visited
-    # before frame 7 writes the same slot, so that one buffer is pending at a time
+    # frame 5 is cut at beat 30 by frame 7, and its slot 0 waits a sweep behind the
+    # slot above. Frame 7 writes slot 0 after that visit at 563 and pauses before slot
+    # 8, which is written at 642 and loses its visit at 643 to frame 10. The new grid
+    # applies it at 659, so frame 10 filters slot 8 with the taps from before it.
     case.error_frame(494, 5, length=30)
-    case.error_frame(524, 7)
+    case.error_frame(560, 7, pauses={16: 62})
 
-    # frames 4 and 6 were cut and entry 2 holds frame 10, so these are rejected
-    case.error_frame(588, 6)
-    case.error_frame(656, 2)
-
+    # frame 6 was cut, and entry 2 holds frame 10 at 1026, so these two are rejected
+    case.error_frame(686, 6)
     for frame in range(10, 14):
-        case.error_frame(592 + 64 * (frame - 10) + 2 * 64, frame)
-    for index in range(990, 996):
+        case.error_frame(642 + 64 * (frame - 10) + 2 * 64, frame)
+    case.error_frame(1026, 2)
+    for index in range(1090, 1095):
         case.error_beat(index, random_beat(case.rng, -20, 20))
 
-    # the second error frame for frame 16 takes over the buffer at 1116, while slots 6
+    # the second error frame for frame 16 takes over the buffer at 1166, while slots 6
     # to 31 of the error frame for frame 15 wait for their visits after the input stops
-    case.error_frame(1045, 15)
-    case.error_frame(1110, 16, length=1)
-    case.error_frame(1112, 16)
+    case.error_frame(1095, 15)
+    case.error_frame(1160, 16, length=1)
+    case.error_frame(1162, 16)
 
     case.noise = True
     case.check_taps(case.random_taps(2))

@@ -3,7 +3,7 @@ import traceback
 
 from fdeq_model import (CTRL, LANES, SLOTS, Fdeq, PortInputs, UNITY_TAP, filter_side,
                         gradient_delta, group_taps, identity_tap, pack_lanes, pack_tap, rshift,
-                        sat10, sat16, tap_index, updated_tap)
+                        sat10, sat16, split_tap_index, tap_index, updated_tap)
 
 SAMPLE = ((60, -70), (-45, 33))
 ERROR = ((15, -9), (-12, 7))
@@ -285,6 +285,79 @@ def test_first_accepted_buffer_applied_first():
     zero = [entry for entry in model.visit_log if entry[1] == 0 and entry[3] > 0]
     assert zero == [(321, 0, "waited", 2), (321, 0, "applied", 1), (385, 0, "applied", 2)]
     assert outcomes(model, 2)["applied"] == list(range(1, SLOTS)) + [0]
+
+
+def off_grid_outcomes(start):
+    """Visits of the error frames for frames 0 and 1 around a frame that starts off the grid.
+
+    The old grid visits slot s at 193 + 2s and the new one at start + 2s + 1.
+    """
+    model = adapting_model()
+    frames = [0, 64, 128] + [start + 64 * frame for frame in range(4)]
+    traffic(model, 700, frames, [error_beats(133, 0), error_beats(197, 1)])
+    return {(acceptance, slot): (edge, outcome)
+            for edge, slot, outcome, acceptance in model.visit_log}, model
+
+
+def test_off_grid_start_cancels_old_visits():
+    # at 202 the old grid's visit of slot 5 at 203 is cancelled, and slot 5 keeps its flag
+    # for the new grid's visit at 213, 76 cycles after its second beat at 144
+    visits, model = off_grid_outcomes(202)
+    assert [visits[(0, slot)] for slot in range(5)] == [(193 + 2 * slot, "applied")
+                                                         for slot in range(5)]
+    cancelled = [entry for entry in model.visit_log if entry[2] == "cancelled"]
+    assert cancelled == [(203, 5, "cancelled", 0)]
+    assert visits[(0, 5)] == (213, "applied")
+    assert visits[(0, 6)] == (215, "applied")
+    assert max(model.tap_latencies) == 76
+
+    # slot 0 of the next error frame is written at 201 and waits for the new grid's first
+    # visit of slot 0 at 267, not the one at 203
+    assert visits[(1, 0)] == (267, "applied")
+    assert model.err_dropped == 0
+
+    # a start on the old grid's visit of slot 5 cancels that visit at its own edge
+    visits, model = off_grid_outcomes(203)
+    cancelled = [entry for entry in model.visit_log if entry[2] == "cancelled"]
+    assert cancelled == [(203, 5, "cancelled", 0)]
+    assert visits[(0, 5)] == (214, "applied")
+    assert visits[(1, 0)] == (268, "applied")
+
+
+def test_partitions_see_frame_two_edges_late():
+    # frame 4 is cut after one beat and writes no slot, and frame 5 starts on the grid at
+    # 320. At 321 the partitions still see frame 4 with w = 0, so slot 0 of the error frame
+    # for frame 0 has A + w = 4 and is applied. Slots 1 to 31 are visited after frame 5
+    # has reached the partitions and are dropped with A + w = 5.
+    model = adapting_model()
+    inputs = [0, 64, 128, 192]
+    data = pack_lanes([SAMPLE] * LANES)
+    error = pack_lanes([ERROR] * LANES)
+    _, edges = error_beats(290, 0)
+    while model.edge < 700:
+        edge = model.edge
+        full = any(start <= edge < start + 64 for start in inputs + [320])
+        first = int(edge in inputs or edge in (256, 320))
+        in_valid = int(full or edge == 256)
+        err_valid = int(edge in edges)
+        model.step(PortInputs(in_valid, first, 0, data, err_valid, int(edge == 290), 0, error))
+    assert not model.ambiguities, model.ambiguities
+    assert model.cut_frames == 1
+    assert outcomes(model, 0) == {"applied": [0], "dropped": list(range(1, SLOTS))}
+
+
+def test_single_side_group_written_late():
+    # with UPDATE_FRAMES = 8 the first error frame updates term 0 of side 0 only, and
+    # slot s visited at 193 + 2s is written at 200 + 2s
+    model = Fdeq(8)
+    model.apb_write(CTRL, 0x02)
+    model.apb_write(CTRL, 0x01)
+    traffic(model, 400, [64 * frame for frame in range(5)], [error_beats(133, 0)])
+    writes = sorted({edge for edge, _, _ in model.tap_log if edge > 0})
+    assert writes == [200 + 2 * slot for slot in range(SLOTS)]
+    updated = {split_tap_index(index)[1:4:2] for edge, index, _ in model.tap_log if edge > 0}
+    assert updated == {(0, 0)}
+    assert model.tap_latencies == [66] * SLOTS
 
 
 def tap_after_write(landing_edge):
