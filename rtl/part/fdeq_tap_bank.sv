@@ -1,0 +1,241 @@
+module fdeq_tap_bank (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             filter_read,
+  input  logic [5:0]       filter_word,
+  input  logic [3:0]       update_read,
+  input  logic [5:0]       update_read_word,
+  input  logic [3:0]       update_write,
+  input  logic [5:0]       update_write_word,
+  input  logic [3:0][1:0]  update_half,
+  input  logic [3:0][63:0] update_data,
+  input  logic [3:0][63:0] update_written,
+  input  logic [3:0]       access_read,
+  input  logic [3:0]       access_write,
+  input  logic [5:0]       access_word,
+  input  logic             access_half,
+  input  logic [63:0]      access_data,
+  input  logic             preset_write,
+  input  logic [5:0]       preset_word,
+  output logic [3:0][63:0] tap_word,
+  output logic [3:0]       read_enable,
+  output logic [3:0][5:0]  read_word,
+  output logic [3:0]       other_write,
+  output logic [3:0][5:0]  other_word,
+  output logic [3:0][1:0]  other_half
+);
+
+  localparam logic [1:0] FROM_PRESET = 2'd0;
+  localparam logic [1:0] FROM_UPDATE = 2'd1;
+  localparam logic [1:0] FROM_ACCESS = 2'd2;
+
+  logic [3:0]       write_enable;
+  logic [3:0][5:0]  write_word;
+  logic [3:0][63:0] write_data;
+  logic [3:0][63:0] write_mask;
+  logic [3:0]       read_done;
+  logic [3:0]       collision;
+  logic [3:0]       forward;
+  logic [3:0][1:0]  forward_source;
+  logic [3:0][63:0] forward_mask;
+  logic [3:0][63:0] read_data;
+  logic [3:0][63:0] tap_next;
+  logic [3:0][63:0] identity;
+  logic [63:0]      access_mask;
+  logic [3:0]       tap_clk;
+  logic [63:0]      tap_0;
+  logic [63:0]      tap_1;
+  logic [63:0]      tap_2;
+  logic [63:0]      tap_3;
+
+  // identity taps, x tap of term 0 and y tap of term 1 at unity gain
+  assign identity[0] = 64'h0000_0000_0000_4000;
+  assign identity[1] = 64'h0000_4000_0000_0000;
+  assign identity[2] = 64'h0;
+  assign identity[3] = 64'h0;
+
+  assign access_mask = access_half ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+
+  // port selection
+  // Every requester registers its enable one edge ahead, so the macro enables are an OR of
+  // flops apart from the filter's. The filter, then the gradient unit, then the tap access
+  // unit take the read address, and the preset, then an update, then the tap access unit
+  // take the write port. The requesters schedule themselves so that the read winners
+  // always want the same word, and a lower write never meets a higher one.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_port
+    assign read_enable[macro] = filter_read | update_read[macro] | access_read[macro];
+
+    always_comb begin
+      if (filter_read) begin
+        read_word[macro] = filter_word;
+      end else if (update_read[macro]) begin
+        read_word[macro] = update_read_word;
+      end else begin
+        read_word[macro] = access_word;
+      end
+    end
+
+    assign other_write[macro] = preset_write | access_write[macro];
+    assign other_word[macro]  = preset_write ? preset_word : access_word;
+    assign other_half[macro]  = preset_write ? 2'b11 : {access_half, ~access_half};
+
+    assign write_enable[macro] = preset_write | update_write[macro] | access_write[macro];
+
+    always_comb begin
+      if (preset_write) begin
+        write_word[macro] = preset_word;
+        write_data[macro] = identity[macro];
+        write_mask[macro] = '1;
+      end else if (update_write[macro]) begin
+        write_word[macro] = update_write_word;
+        write_data[macro] = update_data[macro];
+        write_mask[macro] = {{32{update_half[macro][1]}}, {32{update_half[macro][0]}}};
+      end else begin
+        write_word[macro] = access_word;
+        write_data[macro] = access_data;
+        write_mask[macro] = access_mask;
+      end
+    end
+
+    assign collision[macro] = read_enable[macro] & write_enable[macro] & (read_word[macro] == write_word[macro]);
+  end
+
+  // forwarding of a write that meets a read of the same word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= '0;
+      forward   <= '0;
+    end else begin
+      read_done <= read_enable;
+      forward   <= collision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      forward_mask[macro] <= write_mask[macro];
+      if (preset_write) begin
+        forward_source[macro] <= FROM_PRESET;
+      end else if (update_write[macro]) begin
+        forward_source[macro] <= FROM_UPDATE;
+      end else begin
+        forward_source[macro] <= FROM_ACCESS;
+      end
+    end
+  end
+
+  // A masked update leaves the half that a tap write cancelled, and that half still holds
+  // the tap access unit's data, so it completes the forwarded word. A tap write never meets
+  // a read of its own word.
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (!forward[macro]) begin
+        tap_next[macro] = read_data[macro];
+      end else if (forward_source[macro] == FROM_PRESET) begin
+        tap_next[macro] = identity[macro];
+      end else if (forward_source[macro] == FROM_UPDATE) begin
+        tap_next[macro] = (update_written[macro] & forward_mask[macro]) | (access_data & ~forward_mask[macro]);
+      end else begin
+        tap_next[macro] = (access_data & forward_mask[macro]) | (read_data[macro] & ~forward_mask[macro]);
+      end
+    end
+  end
+
+  // tap macros
+  fdeq_regfile_64x64 u_tap_0 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_word[0]),
+    .read_data     (read_data[0]),
+    .write_enable  (write_enable[0]),
+    .write_address (write_word[0]),
+    .write_data    (write_data[0]),
+    .write_mask    (write_mask[0])
+  );
+
+  fdeq_regfile_64x64 u_tap_1 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_word[1]),
+    .read_data     (read_data[1]),
+    .write_enable  (write_enable[1]),
+    .write_address (write_word[1]),
+    .write_data    (write_data[1]),
+    .write_mask    (write_mask[1])
+  );
+
+  fdeq_regfile_64x64 u_tap_2 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable[2]),
+    .read_address  (read_word[2]),
+    .read_data     (read_data[2]),
+    .write_enable  (write_enable[2]),
+    .write_address (write_word[2]),
+    .write_data    (write_data[2]),
+    .write_mask    (write_mask[2])
+  );
+
+  fdeq_regfile_64x64 u_tap_3 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable[3]),
+    .read_address  (read_word[3]),
+    .read_data     (read_data[3]),
+    .write_enable  (write_enable[3]),
+    .write_address (write_word[3]),
+    .write_data    (write_data[3]),
+    .write_mask    (write_mask[3])
+  );
+
+  // tap registers, loaded the cycle after each read
+  fdeq_clock_gate u_tap_gate_0 (
+    .clk         (clk),
+    .enable      (read_done[0]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk[0])
+  );
+
+  fdeq_clock_gate u_tap_gate_1 (
+    .clk         (clk),
+    .enable      (read_done[1]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk[1])
+  );
+
+  fdeq_clock_gate u_tap_gate_2 (
+    .clk         (clk),
+    .enable      (read_done[2]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk[2])
+  );
+
+  fdeq_clock_gate u_tap_gate_3 (
+    .clk         (clk),
+    .enable      (read_done[3]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk[3])
+  );
+
+  assign tap_word = {tap_3, tap_2, tap_1, tap_0};
+
+  always_ff @(posedge tap_clk[0]) begin
+    tap_0 <= tap_next[0];
+  end
+
+  always_ff @(posedge tap_clk[1]) begin
+    tap_1 <= tap_next[1];
+  end
+
+  always_ff @(posedge tap_clk[2]) begin
+    tap_2 <= tap_next[2];
+  end
+
+  always_ff @(posedge tap_clk[3]) begin
+    tap_3 <= tap_next[3];
+  end
+
+endmodule
