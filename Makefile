@@ -93,3 +93,31 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_if_scrip
 # the partition up to placement, with the checks each stage makes
 ci-part: fdeq_part-place
 	@cat $(BUILD)/fdeq_part/reports/3_place_summary.txt
+
+# continuous integration: model, project scripts, sign-off's function
+# checks, the partition through placement, its floorplan targets, and
+# the constraints of both levels before routing
+SIGNOFF_CI = $(BUILD)/signoff/ci
+PYTHON_OR = openroad -python -exit -no_splash
+
+.PHONY: ci ci-model ci-scripts ci-bench ci-floorplan ci-early
+ci: ci-model ci-scripts ci-bench ci-part ci-floorplan ci-early
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-scripts:
+	bash scripts/tests/run_tests.sh
+
+ci-bench:
+	signoff run signoff/fdeq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fdeq-function
+	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_CI)/fdeq_part-function
+
+ci-floorplan: fdeq_part-place
+	$(PYTHON_OR) scripts/check_floorplan.py fdeq_part $(BUILD)/fdeq_part/3_place.odb --halo 1.08
+	python3 scripts/cell_report.py $(BUILD)/fdeq_part/1_synth.v
+
+ci-early: fdeq_part-place fdeq-synth
+	signoff run signoff/fdeq_part.toml --early $(BUILD)/fdeq_part/3_place.odb --out $(SIGNOFF_CI)/fdeq_part-early
+	signoff run signoff/fdeq.toml --early $(BUILD)/fdeq/1_synth.v --out $(SIGNOFF_CI)/fdeq-early

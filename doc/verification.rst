@@ -353,7 +353,9 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        261 and 319 cycles after it are accepted with every slot dropped.
    * - ``phase``
      - Error frames whose first beat comes at beats 60, 61, 62 and 63 of input frame n+2, under
-       continuous traffic.
+       continuous traffic. Five error frames are accepted in every six input frames, so each of
+       these beats is taken with both buffers, and a frame that starts at beat 63 takes over
+       either buffer on the edge at which the partitions see the next input frame start.
    * - ``exponent``
      - Exponents that change every frame and include 0 and 15, ``REF_EXP`` 7, and error frames
        accepted at beats 62 and 63 of frame n+2 and applied in frame n+4.
@@ -366,14 +368,29 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        waits a sweep behind it. The start at 642 cancels the visit of a pending slot at 643.
        The slot is applied at 659, so the new frame is filtered with that word's old taps.
        An error frame is accepted into a buffer whose previous frame still has 26 slots
-       pending, which are dropped at the takeover.
+       pending, which are dropped at the takeover. After a pause the input resumes on the grid.
+       Error frames for frames 18 and 19 are cut after slot 0, and a one-beat frame for 19 is
+       accepted before the next frame for 19, which takes over the second frame's buffer at
+       1603. The visit of slot 0 at that edge applies the first frame's slot 0 from the other
+       buffer, and the takeover drops the slot 0 that waited behind it. After a one-beat frame
+       that moves the buffers along, frames 21 and 22 repeat this at 1795 with the buffers
+       exchanged. Four frames that
+       start on the grid are cut at beat 3 by frames that start three edges later. The visit
+       of slot 0 at beat 1 writes words 0 and 1 of its term on the edges at which the filter
+       reads them for the new frame, so the new frame takes the written taps, once for each
+       term. The taps of slot 8 and of words 0 and 1 are checked.
    * - ``extremes``
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
        both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
    * - ``apb``
-     - Traffic as in ``workload``, one tap write during traffic to a word whose update is in
-       flight in that frame (two acceptable values, the other half of the word with one), and
-       two tap reads of stable taps during traffic.
+     - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and two tap reads of
+       stable taps during traffic. The error frame for frame 13 pauses before slot 16 and is
+       cut after it by the frame for 14, which starts at beat 60 of frame 16. Both buffers are
+       pending at the visit of slot 16 at 1121, so frame 14 updates term 2 of every slot but
+       16 in that sweep. A tap write of word 34 of term 2 that arrives while slots 0 to 15 are
+       written waits for the free edge at 1127, which falls between the read and the write of
+       slot 17's update, so that update writes only the other half of the word. The tap has
+       two acceptable values, and the other half of the word one.
 
 .. list-table:: Figures of the cases
    :header-rows: 1
@@ -416,7 +433,7 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
    * - ``phase``
      - 1646
      - 11 to 74
-     - 512
+     - 544
      - 0
      - 0
      - 0
@@ -428,12 +445,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 0
      - 0
    * - ``cut``
-     - 1389
+     - 2364
      - 11 to 75
-     - 308
+     - 502
      - 1
-     - 26
-     - 1
+     - 28
+     - 5
    * - ``extremes``
      - 1134
      - 66
@@ -443,8 +460,8 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 0
    * - ``apb``
      - 1707
-     - 66
-     - 672
+     - 11 to 75
+     - 657
      - 0
      - 0
      - 0

@@ -599,7 +599,7 @@ def phase():
     workload_setup(case, tap_writes=16)
     for frame in range(24):
         case.input_frame(64 * frame, case.rng.randint(3, 5))
-    beats = [60, 61, 62, 63, None]
+    beats = [60, 61, 62, 63, 63, None]
     for frame in range(20):
         beat = beats[frame % len(beats)]
         if beat is not None:
@@ -685,8 +685,47 @@ def cut():
     case.error_frame(1160, 16, length=1)
     case.error_frame(1162, 16)
 
+    # input resumes on the grid of 1090 with frames 18 to 27
+    for frame in range(18, 28):
+        case.input_frame(1346 + 64 * (frame - 18), exponent_of())
+
+    # Error frames for two frames are cut after slot 0, and a one-beat frame is accepted
+    # before the next frame for the second one, which takes over the second frame's buffer
+    # with its slot 0 write on the edge of the visit of slot 0. That visit applies the first
+    # frame, accepted first, from the other buffer, and the takeover drops the slot 0 that
+    # waited behind it. The takeover comes at 1603 for buffer 1 and, after a one-beat frame
+    # that moves the buffers along, at 1795 for buffer 0.
+    def takeover_on_visit(grid, older, newer):
+        case.error_frame(grid - 10, older, length=2)
+        case.error_frame(grid - 8, newer, length=2)
+        case.error_frame(grid - 5, newer, length=1)
+        case.error_frame(grid - 3, newer)
+
+    takeover_on_visit(1602, 18, 19)
+    case.error_frame(1700, 22, length=1)
+    takeover_on_visit(1794, 21, 22)
+
+    # Frames 28, 30, 32 and 34 start on the grid and are cut at beat 3 by frames that start
+    # three edges later. The visit of slot 0 at beat 1 writes words 0 and 1 of its term on the
+    # edges at which the next frame's filter reads them, so the filter takes the new taps.
+    # The four error frames update all four terms.
+    start = 1986
+    for frame in range(28, 36, 2):
+        case.error_frame(start - 10, frame - 3)
+        case.input_frame(start, exponent_of(), length=3)
+        case.input_frame(start + 3, exponent_of())
+        start += 67
+
     case.noise = True
     case.check_taps(case.random_taps(2))
+
+    # slot 8 of the error frame for frame 7, applied at 659 after its cancelled visit
+    case.check_taps(tap_index(partition, 0, 8, side, output) for partition in range(LANES)
+                    for side in range(2) for output in range(2))
+
+    # words 0 and 1 of the four terms, written as the filter read them
+    case.check_taps(tap_index(partition, term, 0, side, output) for partition in (0, 5)
+                    for term in range(4) for side in range(2) for output in range(2))
     case.check_registers()
     return case
 
@@ -730,17 +769,25 @@ def apb():
     written = workload_setup(case, tap_writes=16)
     for frame in range(24):
         case.input_frame(64 * frame, case.rng.randint(3, 5))
-    for frame in range(21):
+    for frame in range(13):
+        case.error_frame(64 * frame + 2 * 64 + 5, frame)
+
+    # The error frame for frame 13 pauses before slot 16 and is cut after it by the frame for
+    # 14, which starts at beat 60 of frame 16. At the visit of slot 16 at 1121 both buffers
+    # are pending, so frame 14 applies slots 0 to 15 and 17 to 31 of term 2 in that sweep
+    # and slot 16 in the next. A tap write of word 34 of term 2 that arrives while slots 0
+    # to 15 are written waits for the free edge at 1127, after slot 17 has read the word
+    # and before it writes it, so that update keeps only its other half.
+    case.error_frame(965, 13, length=34, pauses={32: 85})
+    case.error_frame(1084, 14, limit=60)
+    for frame in range(15, 21):
         case.error_frame(64 * frame + 3 * 64 + 5, frame)
 
-    # frame 14 updates term 2 of every slot, so the write lands either before slot 16
-    # reads the word or after the update has been written, and the y half of the word
-    # takes its update either way
-    stable_early = tap_index(2, 1, 5, 0, 1)
-    target = tap_index(3, 2, 16, 1, 0)
+    stable_early = tap_index(2, 2, 5, 0, 1)
+    target = tap_index(4, 2, 17, 0, 0)
     stable_late = tap_index(6, 0, 27, 1, 1)
     case.during_read(391, stable_early)
-    case.during_write(880, target, (1234, -2345))
+    case.during_write(1094, target, (1234, -2345))
     case.during_read(1352, stable_late)
     checked = [stable_early, target, target + 1, stable_late]
     case.check_taps(checked + written + case.random_taps())

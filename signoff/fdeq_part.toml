@@ -1,10 +1,14 @@
 include = "signoff/fdeq_part.limits.toml"
 design = "designs/fdeq_part.json"
 
+# the partition's build folder; -D build=FOLDER judges another build
+[vars]
+build = "build/fdeq_part"
+
 [files]
-synth = "build/fdeq_part/1_synth.v"
-odb = "build/fdeq_part/6_final.odb"
-gds = "build/fdeq_part/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# test_mode serves the top's modes, and err_group carries three bits for
+# builds with eight update frames; at four, bit 2 is not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "err_group[2]"]
+reason = "the ports keep the partition's interface the same in every build"

@@ -604,8 +604,9 @@ module fdeq_tb;
       if (release_edges < 1000000)
         release_edges++;
 
-      // the third edge after release may go either way, and the runs leave it without a frame start
-      if (release_edges >= 4) begin
+      // the third edge after release may go either way, and the runs leave it without a frame
+      // start; in scan mode the synchronizers are bypassed and the first edge takes beats
+      if (release_edges >= (test_mode ? 1 : 4)) begin
         history_number_before = history_number;
         history_valid_before = history_valid;
         track_input(cycle);
@@ -900,6 +901,20 @@ module fdeq_tb;
     traffic_done = 1'b1;
   endtask
 
+  task automatic drive_frames(int frames);
+    @(negedge clk);
+    for (int frame = 0; frame < frames; frame++)
+      for (int beat = 0; beat < 64; beat++) begin
+        in_valid = 1'b1;
+        in_first = beat == 0;
+        in_exponent = beat == 0 ? 4'($urandom_range(0, 15)) : 4'd0;
+        for (int lane = 0; lane < 8; lane++)
+          in_data[32 * lane +: 32] = $urandom;
+        @(negedge clk);
+      end
+    drive_idle();
+  endtask
+
   task automatic drive_error_frame(logic [3:0] number, int source);
     @(negedge clk);
     for (int beat = 0; beat < 64; beat++) begin
@@ -1181,6 +1196,8 @@ module fdeq_tb;
     logic [31:0] value;
     logic [11:0] unmapped [8];
     bit busy;
+    bit error;
+    bit abandoned;
     int bound;
     int polls;
     longint write_start;
@@ -1306,6 +1323,25 @@ module fdeq_tb;
     check_value("tap H(1,y,0) of slot 0 after the preset", 32'h0000_0000, value);
     expect_register(CTRL, 32'h0000_0000, "CTRL after the preset");
 
+    // an apb reset abandons a tap write that waits behind a preset, after the core has taken it,
+    // and the core still makes the write
+    apb_write(TAP_INDEX, 32'd125);
+    apb_write(CTRL, 32'h0000_0002);
+    fork
+      apb_access(1'b0, 1'b1, TAP_DATA, 32'h2468_ace0, value, error, abandoned);
+      begin
+        wait (psel && penable);
+        repeat (12) @(negedge clk);
+        presetn = 1'b0;
+      end
+    join
+    require(abandoned, "tap write behind a preset was not abandoned by presetn");
+    #(24.0 * pclk_period);
+    presetn = 1'b1;
+    preset_wait(32'h0000_0000, busy);
+    tap_read(12'd125, value);
+    check_value("tap H(0,y,0) of slot 31 written by an access abandoned under presetn", 32'h2468_ace0, value);
+
     apb_write(CTRL, 32'h0000_0080);
     apb_write(REF_EXP, 32'd0);
     apb_write(TAP_INDEX, 32'd0);
@@ -1329,6 +1365,7 @@ module fdeq_tb;
     bit abandoned;
     bit busy;
     int kept_checked;
+    longint preset_next;
 
     load_case("workload");
     watchdog_ns = 600000.0;
@@ -1338,7 +1375,7 @@ module fdeq_tb;
       if (stim_mem[line][520] && stim_mem[line][521])
         frame_start.push_back(line);
     end
-    require(first_error.size() > 4 && frame_start.size() > 12, "workload stimulus has too few frames");
+    require(first_error.size() > 4 && frame_start.size() > 26, "workload stimulus has too few frames");
     for (int index = 0; index < 4096; index++)
       kept_tap[index] = 1'b0;
     for (int index = 0; index < MAX_WORDS && setup_mem[index][47:44] != 4'd0; index++)
@@ -1481,6 +1518,54 @@ module fdeq_tb;
                       count_frames, count_cut));
     compare_counters();
     apb_write(CTRL, 32'h0000_0050);
+
+    // in scan mode rst_n reaches the core directly, so a frame at the first edge after release is seen
+    test_mode = 1'b1;
+    identity_taps = 1'b1;
+    release_line = frame_start[22];
+    fork
+      drive_traffic(frame_start[20], frame_start[26], 1'b0, 1'b1);
+      begin
+        wait (traffic_line >= frame_start[20] + 10);
+        rst_n = 1'b0;
+      end
+    join
+    release_line = -1;
+    repeat (20) @(negedge clk);
+    test_mode = 1'b0;
+    identity_taps = 1'b0;
+    require(pair_edge.size() == 0, $sformatf("%0d bin pairs never left", pair_edge.size()));
+    require(count_frames == 4 && count_cut == 0,
+            $sformatf("bench expected 4 whole frames from the first edge after rst_n in scan mode, counted %0d and %0d cut",
+                      count_frames, count_cut));
+    repeat (4) @(negedge pclk);
+    compare_counters();
+    apb_write(CTRL, 32'h0000_0050);
+
+    // identity frames at every shift, enough for FRAME_COUNT to carry out of its low byte
+    apb_write(REF_EXP, 32'd7);
+    identity_taps = 1'b1;
+    fork
+      drive_frames(260);
+
+      // Presets under traffic leave the identity outputs alone. A preset meets the filter's
+      // read of every word when its word 0 meets the read of a frame's word 0, so the starts
+      // step through the frame by less than a pclk period to make sure one of them does.
+      begin
+        preset_next = cycle + 1000;
+        for (int trial = 0; trial < 12; trial++) begin
+          wait (cycle >= preset_next);
+          apb_write(CTRL, 32'h0000_0052);
+          preset_wait(32'h0000_0050, busy);
+          preset_next += 64 * 5 + 7;
+        end
+      end
+    join
+    repeat (20) @(negedge clk);
+    identity_taps = 1'b0;
+    require(pair_edge.size() == 0, $sformatf("%0d bin pairs never left", pair_edge.size()));
+    require(count_frames == 264, $sformatf("bench expected 264 whole frames, counted %0d", count_frames));
+    compare_counters();
 
     reset_trials();
     print_figures(1'b0);

@@ -225,6 +225,45 @@ proc report_stage {name} {
   report_path_summary $::reports/${name}_paths.txt 30
 }
 
+# worst and total negative slack at each corner
+proc report_corner_timing {file} {
+  set handle [open $file w]
+  puts $handle [format "%-8s %10s %10s %8s %10s %10s %8s" corner "setup ps" "tns ps" failing "hold ps" "tns ps" failing]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set row [list $corner]
+    foreach side {max min} {
+      set failing [llength [find_timing_paths -scenes $corner -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+      lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]] $failing
+    }
+    puts $handle [format "%-8s %10.1f %10.1f %8d %10.1f %10.1f %8d" {*}$row]
+  }
+  close $handle
+}
+
+# Rising clock arrival at the register and macro clock pins, late at the
+# slowest corner loaded and early at the fastest. Clock gates are left
+# out, as their pins run ahead of their branches by design.
+proc report_clock_arrivals {file} {
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set group [expr {[[[sta::sta_to_db_pin $pin] getInst] isBlock] ? "macros" : "registers"}]
+    dict lappend groups "$group late" [get_property $pin arrival_max_rise]
+    dict lappend groups "$group early" [get_property $pin arrival_min_rise]
+  }
+  set handle [open $file w]
+  puts $handle [format "%-18s %6s %8s %8s %8s %8s" pins count "min ps" "mean ps" "max ps" "spread"]
+  dict for {group times} $groups {
+    set min [tcl::mathfunc::min {*}$times]
+    set max [tcl::mathfunc::max {*}$times]
+    puts $handle [format "%-18s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $times] $min \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $max [expr {$max - $min}]]
+  }
+  close $handle
+}
+
 # one line for each of the worst endpoints: slack, cells on the path
 # (the launching flip-flop included), start and end
 proc report_path_summary {file count} {
@@ -288,14 +327,26 @@ proc write_summary {file} {
   set cell_area 0
   set macro_area 0
   set cells 0
+  set spacers 0
+  set flavours [dict create]
+  foreach vt $::vts {
+    dict set flavours $vt 0
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr spacers
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
+      foreach vt $::vts {
+        if {[string match *[kit_vt_suffix $vt] [$master getName]]} {
+          dict incr flavours $vt
+        }
+      }
     }
   }
   set handle [open $file w]
@@ -306,11 +357,14 @@ proc write_summary {file} {
   puts $handle [format "%-28s %10d" "standard cells" $cells]
   puts $handle [format "%-28s %10d" "flip-flops" [expr {[count_masters DFF*] + [count_masters SDF*]}]]
   foreach vt $::vts {
-    puts $handle [format "%-28s %10d" "  $vt cells" [count_masters *[kit_vt_suffix $vt]]]
+    puts $handle [format "%-28s %10d" "  $vt cells" [dict get $flavours $vt]]
   }
   puts $handle [format "%-28s %10.1f um2" "standard cell area" $cell_area]
   puts $handle [format "%-28s %10.1f um2" "macro area" $macro_area]
   puts $handle [format "%-28s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  if {$spacers} {
+    puts $handle [format "%-28s %10d" "fill and decap cells" $spacers]
+  }
   close $handle
 }
 
@@ -351,7 +405,7 @@ proc buffer_tree {net cell fanout} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
       insert_buffer -buffer_cell $cell -load_pins [lmap load $group { lindex $load 2 }] \
         -location [list [microns $x] [microns $y]] \
-        -buffer_name [get_full_name $net]_tree$level -net_name [get_full_name $net]_tree$level
+        -buffer_name [get_full_name $net]_buffer$level -net_name [get_full_name $net]_tree$level
     }
     incr level
   }

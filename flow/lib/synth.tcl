@@ -134,3 +134,18 @@ foreach line [split [string trim [tee -q -s result.string select -list a:scan_ex
 close $file
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# a hardened block's instances keep its parameters, which the timer
+# cannot read: the defaults are the only values, so they are dropped
+if {[info exists blocks]} {
+  set netlist [open $build/1_synth.v]
+  set text [read $netlist]
+  close $netlist
+  foreach block $blocks {
+    set pattern [string map [list BLOCK $block] {\n( *)BLOCK #\(\n(?: *\.\w+\([^)]*\),?\n)+ *\)}]
+    regsub -all $pattern $text "\n\\1$block" text
+  }
+  set netlist [open $build/1_synth.v w]
+  puts -nonewline $netlist $text
+  close $netlist
+}

@@ -130,7 +130,7 @@ module fdeq_gradient #(
   logic                        relock_buffer;
   logic [1:0]                  keep_flags;
   logic [1:0]                  relock_flags;
-  logic [4:0]                  keep_slot_next;
+  logic [4:0]                  keep_slot_odd;
   logic [4:0]                  read_slot;
   logic                        read_buffer;
   logic [5:0]                  shift_total;
@@ -147,7 +147,8 @@ module fdeq_gradient #(
   logic                        age_drop;
   logic [31:0]                 replaced;
   logic [31:0]                 replaced_slots;
-  logic [5:0]                  replaced_count;
+  logic [3:0][3:0]             replaced_part;
+  logic [3:0][3:0]             replaced_count;
   logic [6:0]                  drop_backlog;
   logic [STAGES-1:1]           stage_apply;
   logic [2:0]                  stage_valid;
@@ -259,13 +260,18 @@ module fdeq_gradient #(
   assign newer_next = takeover[1] ? 1'b1 : takeover[0] ? 1'b0 : newer;
 
   // candidates for the next edge
-  // A relock visit of slot 1 also finds a slot whose visit is in flight and will be
-  // cancelled by that frame start, unless its buffer has been taken over since.
-  assign keep_slot_next = phase_next[5:1];
+  // The running grid visits on the next edge only if no frame start is seen now and the
+  // phase is odd, and then this edge reads no visit and restores nothing, so its candidate
+  // needs only the flags and this edge's store write and takeover. A relock visit of slot 1
+  // also finds a slot whose visit is in flight and will be cancelled by that frame start,
+  // unless its buffer has been taken over since.
+  assign keep_slot_odd  = phase[5:1] + 5'd1;
 
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      keep_flags[buffer]   = ~phase_next[0] & written_next[buffer][keep_slot_next];
+      keep_flags[buffer]   = ~frame_start & phase[0] &
+        ((store_write & store_address == {buffer[0], keep_slot_odd}) |
+         (~takeover[buffer] & written[buffer][keep_slot_odd]));
       relock_flags[buffer] = written_next[buffer][1] |
         (store_read & read_slot == 5'd1 & read_buffer == buffer[0] & ~takeover[buffer]);
       for (int k = 0; k < 2; k++) begin
@@ -287,7 +293,7 @@ module fdeq_gradient #(
   end
 
   always_ff @(posedge clk) begin
-    keep_slot     <= keep_slot_next;
+    keep_slot     <= keep_slot_odd;
     keep_buffer   <= older_buffer(keep_flags, newer_next);
     relock_buffer <= older_buffer(relock_flags, newer_next);
   end
@@ -314,11 +320,11 @@ module fdeq_gradient #(
     visit_stored <= slot_stored[read_slot];
   end
 
-  assign record_slot[0]   = visit_slot;
-  assign record_slot[1]   = stage_slot[1];
-  assign record_slot[2]   = stage_slot[2];
-  assign record_buffer    = {stage_buffer[2], stage_buffer[1], visit_buffer};
-  assign record_reuse     = {stage_reuse[2], stage_reuse[1], visit_reuse};
+  assign record_slot[0] = visit_slot;
+  assign record_slot[1] = stage_slot[1];
+  assign record_slot[2] = stage_slot[2];
+  assign record_buffer  = {stage_buffer[2], stage_buffer[1], visit_buffer};
+  assign record_reuse   = {stage_reuse[2], stage_reuse[1], visit_reuse};
 
   // age check, 1 <= A + w <= 4
   // A takeover on the edge of a visit of slot 0 overwrites the slot as it is read, so that
@@ -409,10 +415,21 @@ module fdeq_gradient #(
     end
   end
 
+  // replaced slots counted by quarters, a cycle each for the count and the sum
   always_comb begin
-    replaced_count = '0;
-    for (int index = 0; index < 32; index++) begin
-      replaced_count = replaced_count + {5'd0, replaced_slots[index]};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      replaced_part[quarter] = '0;
+      for (int index = 0; index < 8; index++) begin
+        replaced_part[quarter] = replaced_part[quarter] + {3'd0, replaced_slots[8*quarter+index]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replaced_count <= '0;
+    end else begin
+      replaced_count <= replaced_part;
     end
   end
 
@@ -421,8 +438,10 @@ module fdeq_gradient #(
       drop_backlog <= '0;
       err_drop     <= 1'b0;
     end else begin
-      drop_backlog <= drop_backlog + {1'b0, replaced_count} + {6'd0, age_drop}
-                      + {6'd0, kill_drop[0]} + {6'd0, kill_drop[1]} + {6'd0, kill_drop[2]}
+      drop_backlog <= drop_backlog
+                      + {3'd0, replaced_count[0]} + {3'd0, replaced_count[1]}
+                      + {3'd0, replaced_count[2]} + {3'd0, replaced_count[3]}
+                      + {6'd0, age_drop} + {6'd0, kill_drop[0]} + {6'd0, kill_drop[1]} + {6'd0, kill_drop[2]}
                       - {6'd0, drop_backlog != 7'd0};
       err_drop     <= drop_backlog != 7'd0;
     end
@@ -667,11 +686,7 @@ module fdeq_gradient #(
     write_half_next = '0;
     if (UPDATE_FRAMES == 8) begin
       write_word_next = {stage_slot[5], stage_group[5][0]};
-      for (int side = 0; side < 2; side++) begin
-        if (stage_group[5][0] == side[0]) begin
-          write_half_next[write_macro(stage_group[5], 1'b0)] = live_next[6][side][0];
-        end
-      end
+      write_half_next[write_macro(stage_group[5], 1'b0)] = live_next[6][stage_group[5][0]][0];
     end else if (|live_next[5][0]) begin
       write_word_next = {stage_slot[4], 1'b0};
       for (int write_lane = 0; write_lane < WRITE_LANES; write_lane++) begin
@@ -688,17 +703,19 @@ module fdeq_gradient #(
     end
   end
 
+  // the halves are zero outside a write, because the tap bank ORs them into the mask
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tap_write <= '0;
+      tap_write      <= '0;
+      tap_write_half <= '0;
     end else begin
-      tap_write <= tap_write_next;
+      tap_write      <= tap_write_next;
+      tap_write_half <= write_half_next;
     end
   end
 
   always_ff @(posedge clk) begin
     tap_write_word <= write_word_next;
-    tap_write_half <= write_half_next;
   end
 
   always_comb begin

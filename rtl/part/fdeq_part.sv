@@ -35,6 +35,7 @@ module fdeq_part #(
   localparam int GROUP_BITS = (UPDATE_FRAMES == 2) ? 1 : (UPDATE_FRAMES == 4) ? 2 : 3;
 
   logic                       reset_n;
+  logic                       unused;
   logic                       input_write;
   logic [6:0]                 input_write_address;
   logic [63:0]                input_write_data;
@@ -95,8 +96,6 @@ module fdeq_part #(
   assign scan_out = 2'b00;
 
   // pins read only by the flow or by other builds
-  logic unused;
-
   assign unused = ^{test_mode, scan_in, err_group};
 
   fdeq_part_input u_input (

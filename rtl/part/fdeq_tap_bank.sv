@@ -38,11 +38,12 @@ module fdeq_tap_bank (
   logic [3:0]       collision;
   logic [3:0]       forward;
   logic [3:0][1:0]  forward_source;
+  logic [3:0][1:0]  write_half;
+  logic [3:0][1:0]  forward_half;
   logic [3:0][63:0] forward_mask;
   logic [3:0][63:0] read_data;
   logic [3:0][63:0] tap_next;
   logic [3:0][63:0] identity;
-  logic [63:0]      access_mask;
   logic [3:0]       tap_clk;
   logic [63:0]      tap_0;
   logic [63:0]      tap_1;
@@ -55,14 +56,12 @@ module fdeq_tap_bank (
   assign identity[2] = 64'h0;
   assign identity[3] = 64'h0;
 
-  assign access_mask = access_half ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
-
   // port selection
   // Every requester registers its enable one edge ahead, so the macro enables are an OR of
   // flops apart from the filter's. The filter, then the gradient unit, then the tap access
   // unit take the read address, and the preset, then an update, then the tap access unit
-  // take the write port. The requesters schedule themselves so that the read winners
-  // always want the same word, and a lower write never meets a higher one.
+  // take the write port. Readers that meet always want the same word. An update that meets
+  // the preset is discarded, and a tap write that meets it is tried again.
   for (genvar macro = 0; macro < 4; macro++) begin : g_port
     assign read_enable[macro] = filter_read | update_read[macro] | access_read[macro];
 
@@ -86,17 +85,22 @@ module fdeq_tap_bank (
       if (preset_write) begin
         write_word[macro] = preset_word;
         write_data[macro] = identity[macro];
-        write_mask[macro] = '1;
       end else if (update_write[macro]) begin
         write_word[macro] = update_write_word;
         write_data[macro] = update_data[macro];
-        write_mask[macro] = {{32{update_half[macro][1]}}, {32{update_half[macro][0]}}};
       end else begin
         write_word[macro] = access_word;
         write_data[macro] = access_data;
-        write_mask[macro] = access_mask;
       end
     end
+
+    // Only one writer drives a macro, apart from a preset that writes every bit, so the
+    // halves need no priority and stay a short OR of flops for their 32 loads each.
+    assign write_half[macro] = {2{preset_write}} | update_half[macro] |
+                               ({2{access_write[macro]}} & {access_half, ~access_half});
+
+    assign write_mask[macro]   = {{32{write_half[macro][1]}}, {32{write_half[macro][0]}}};
+    assign forward_mask[macro] = {{32{forward_half[macro][1]}}, {32{forward_half[macro][0]}}};
 
     assign collision[macro] = read_enable[macro] & write_enable[macro] & (read_word[macro] == write_word[macro]);
   end
@@ -114,7 +118,7 @@ module fdeq_tap_bank (
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 4; macro++) begin
-      forward_mask[macro] <= write_mask[macro];
+      forward_half[macro] <= write_half[macro];
       if (preset_write) begin
         forward_source[macro] <= FROM_PRESET;
       end else if (update_write[macro]) begin

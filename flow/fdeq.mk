@@ -1,0 +1,51 @@
+LEVELS += fdeq
+fdeq_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+fdeq_SDC = constraints/fdeq_func.sdc constraints/fdeq_shift.sdc
+
+# partition views, from its final database once there is one, else from
+# its placed one
+fdeq_part_views = $(BUILD)/fdeq_part/abstract
+fdeq_part_view_source = $(firstword $(wildcard $(BUILD)/fdeq_part/6_final.odb $(BUILD)/fdeq_part/3_place.odb) $(BUILD)/fdeq_part/2_floorplan.odb)
+fdeq_part_view_files = $(fdeq_part_views)/fdeq_part.lef $(foreach corner,slow typical fast,$(fdeq_part_views)/fdeq_part_$(corner).lib)
+# The stage fingerprints read every input of a level, synthesis too, so the views
+# enter them once they exist and are made ahead of the floorplan.
+fdeq_INPUTS = $(wildcard $(fdeq_part_view_files))
+
+# one session a corner, so that no view takes another corner's clock-to-output
+define fdeq_part_view
+	@mkdir -p $(fdeq_part_views)/logs
+	@echo "fdeq_part: $(1) view from $(fdeq_part_view_source)"
+	@LEVEL=fdeq_part BUILD_DIR=$(BUILD)/fdeq_part THREADS=$(THREADS) VIEW_SOURCE=$(fdeq_part_view_source) \
+	  VIEW_DIR=$(fdeq_part_views) VIEW_CORNER=$(1) VIEW_LEF=$(2) \
+	  /usr/bin/time -f "%e s %M kB" -o $(fdeq_part_views)/logs/$(1).time \
+	  $(call openroad,flow/fdeq/abstract.tcl) > $(fdeq_part_views)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(fdeq_part_views)/logs/$(1).log; echo "fdeq_part: $(1) view failed"; exit 1; }
+endef
+
+$(fdeq_part_views)/inputs: $(fdeq_part_view_source) FORCE
+	$(call fingerprint,$@,$(fdeq_part_view_source) flow/fdeq/abstract.tcl flow/fdeq_part/setup.tcl $(fdeq_part_SDC) $(LIBRARY))
+
+$(fdeq_part_views)/fdeq_part_slow.lib: $(fdeq_part_views)/inputs
+	$(call fdeq_part_view,slow,1)
+
+$(fdeq_part_views)/fdeq_part_typical.lib: $(fdeq_part_views)/inputs
+	$(call fdeq_part_view,typical,0)
+
+$(fdeq_part_views)/fdeq_part_fast.lib: $(fdeq_part_views)/inputs
+	$(call fdeq_part_view,fast,0)
+
+$(fdeq_part_views)/fdeq_part.lef: $(fdeq_part_views)/fdeq_part_slow.lib
+
+$(BUILD)/fdeq/inputs/floorplan: $(fdeq_part_view_files)
+
+.PHONY: fdeq_part-abstract
+fdeq_part-abstract: $(fdeq_part_view_files)
+
+# feed points of the chip's supply array on the top's M9 straps
+flow/fdeq/feed_points.toml: $(BUILD)/fdeq/2_floorplan.odb flow/fdeq/feed_points.tcl
+	@LEVEL=fdeq BUILD_DIR=$(BUILD)/fdeq THREADS=$(THREADS) FEED_POINTS=$@ \
+	  $(call openroad,flow/fdeq/feed_points.tcl) > $(BUILD)/fdeq/logs/feed_points.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/fdeq/logs/feed_points.log; exit 1; }
+
+.PHONY: fdeq-feed-points
+fdeq-feed-points: flow/fdeq/feed_points.toml
