@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 29 ps setup uncertainty, hold at the fast corner with 8 ps, both from the flow's
+own timer (not sign-off). Area is standard-cell area without fill. Overflow is global-route
+overflow, DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - part-place-1
+     - fdeq_part
+     - placement
+     - -31.0
+     - -1,093
+     - 11.3
+     - 0
+     -
+     - 3,618
+     - part_place_1.rst
+   * - part-cts-1
+     - fdeq_part
+     - clock tree
+     - -4.4
+     - -21.9
+     - 8.3
+     -
+     -
+     - 3,740
+     - part_place_1.rst
+   * - part-route-1
+     - fdeq_part
+     - routed, filled, GDS
+     - 2.2
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 3,791
+     - part_route_1.rst
+   * - top-place-1
+     - fdeq
+     - placement, trial global route
+     - 3.2 (placed), -537 (routed estimate)
+     - 0 (placed)
+     - 10.7
+     - 1,196
+     -
+     - 3,019
+     - top_place_1.rst

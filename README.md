@@ -11,22 +11,55 @@ files.
 ![fdeq placed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it](doc/images/fdeq_place.png)
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints and flow are at full
-size. The partition is placed and its clock tree built; the top is placed on the partition's
-abstract. Routing, GDS, the full `signoff run` at both levels and the kit-update ECO are open (see
-"Open items" below).
+size. The partition has been taken to a routed, filled database and GDS by the flow; the top is
+placed on the partition's placed abstract. The top's clock tree and routing, the full
+`signoff run` at both levels and the kit-update ECO are open (see "Open items" below). RTL freeze
+has not been declared.
+
+<img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
 
 ## Targets and measured results
 
-Figures come from commit FIGURES_COMMIT (runs named in the last column; runs/README.rst has the
-run table).
+Function figures come from `signoff run signoff/fdeq.toml --only lock,design,bench` at commit
+6f8abfd. Physical figures come from the runs named in the last column (runs/README.rst has the
+table and a record of each); they are the flow's own timer, not sign-off, and rest on the register
+files' typical-only Liberty with a 10% derate, so they are estimates. part-route-1 ran on the
+partition RTL of a state shortly before 6f8abfd (the gradient unit changed once since).
 
 | target | limit | measured | run |
 |---|---|---|---|
-TARGET_ROWS
+| bin-pair latency, second input beat to second output beat | 12 cycles | 10 | bench, every run |
+| error value to its tap write | 76 cycles | 75 (cut), 74 on the grid | bench, every run |
+| output frame spacing at full rate | 64 cycles | 64 | bench workload |
+| core clock at SS, 5% OCV, 29 ps setup uncertainty, partition | 950 ps | +2.2 ps slack, routed | part-route-1 |
+| hold at FF, 8 ps uncertainty, partition | 0 | -0.3 ps, one endpoint | part-route-1 |
+| core clock, top | 950 ps | +3.2 ps placed (ideal clocks); -537 ps at a trial global route | top-place-1 |
+| routing violations, partition | 0 | 0 | part-route-1 |
+| partition cells at UPDATE_FRAMES = 4 | about 28,000 | 25,750 synthesized, 29,376 routed | part-route-1 |
+| top's own cells | about 14,000 | 14,823 synthesized | top-place-1 |
+| SLVT share of cells | 35% | 15.2% partition, 2.2% top | part-route-1, top-place-1 |
+| SLVT flip-flops, latches, clock gates | none planned | 0 | part-route-1 |
+| partition utilization | 54% | 54% at floorplan, 58.6% after repair | part-route-1 |
+| channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
+| static IR drop per rail | 1.0% partition, 1.5% top | not measured (0.81% estimated at placement) | |
+| coverage, lines and branches | 90% | not run | |
+| mutants caught | 85% of 30, 70% of 20 control | 80% (24 of 30) and 75% (15 of 20) | signoff mutants at 5ada4d9 |
 
 ## Open items
 
-OPEN_ITEMS
+Listed with their figures in `signoff/pending`, and in runs/:
+
+- Full `signoff run` at both levels (gate simulation, equivalence, crossings, timing with extracted
+  parasitics, power and IR drop, DRC and LVS): not run yet.
+- Top level: the lanes' tap-read returns are selected across the die in one cycle (-537 ps at a
+  trial global route, and congestion in the middle channel); the RTL fix (ORed returns along the
+  spines) is known and not made. The top's clock tree needs the partition's post-tree views.
+- Mutants: 24 of 30 caught against 26 needed; directed cases for the survivors are being added.
+- Coverage, the scan-shift simulation, the four-state reset simulation and flat timing are not
+  written yet.
+- The late kit update (banned cells, raised wire capacitance) has its kit builder
+  (`scripts/eco_kit.py`) but no ECO run yet.
+- The partition's abstract is written from its placed database; the routed one is next.
 
 ## Building and testing
 
