@@ -373,12 +373,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        accepted before the next frame for 19, which takes over the second frame's buffer at
        1603. The visit of slot 0 at that edge applies the first frame's slot 0 from the other
        buffer, and the takeover drops the slot 0 that waited behind it. After a one-beat frame
-       that moves the buffers along, frames 21 and 22 repeat this at 1795 with the buffers
-       exchanged. Four frames that
-       start on the grid are cut at beat 3 by frames that start three edges later. The visit
-       of slot 0 at beat 1 writes words 0 and 1 of its term on the edges at which the filter
-       reads them for the new frame, so the new frame takes the written taps, once for each
-       term. The taps of slot 8 and of words 0 and 1 are checked.
+       that moves the buffers along, error frames for frames 21 and 22 are cut after slot 7
+       and repeat this at the visit of slot 7 at 1809, with the buffers exchanged. Four frames
+       that start on the grid are cut at beat 3 by frames that start three edges later. The
+       visit of slot 0 at beat 1 writes words 0 and 1 of its term on the edges at which the
+       filter reads them for the new frame, so the new frame takes the written taps, once for
+       each term. The taps of slot 8 and of words 0 and 1 are checked.
    * - ``extremes``
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
        both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
@@ -447,9 +447,9 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
    * - ``cut``
      - 2364
      - 11 to 75
-     - 502
+     - 509
      - 1
-     - 28
+     - 35
      - 5
    * - ``extremes``
      - 1134

@@ -689,21 +689,22 @@ def cut():
     for frame in range(18, 28):
         case.input_frame(1346 + 64 * (frame - 18), exponent_of())
 
-    # Error frames for two frames are cut after slot 0, and a one-beat frame is accepted
+    # Error frames for two frames are cut after slot s, and a one-beat frame is accepted
     # before the next frame for the second one, which takes over the second frame's buffer
-    # with its slot 0 write on the edge of the visit of slot 0. That visit applies the first
-    # frame, accepted first, from the other buffer, and the takeover drops the slot 0 that
-    # waited behind it. The takeover comes at 1603 for buffer 1 and, after a one-beat frame
-    # that moves the buffers along, at 1795 for buffer 0.
-    def takeover_on_visit(grid, older, newer):
-        case.error_frame(grid - 10, older, length=2)
-        case.error_frame(grid - 8, newer, length=2)
-        case.error_frame(grid - 5, newer, length=1)
-        case.error_frame(grid - 3, newer)
+    # with its slot 0 write on the edge of the visit of slot s. That visit applies the first
+    # frame, accepted first, from the other buffer, and the takeover drops the slot s that
+    # waited behind it. The takeover comes at 1603 for slot 0 in buffer 1 and, after a
+    # one-beat frame that moves the buffers along, at 1809 for slot 7 in buffer 0.
+    def takeover_on_visit(grid, older, newer, slot):
+        length = 2 * slot + 2
+        case.error_frame(grid - 2 * slot - 10, older, length=length)
+        case.error_frame(grid - 8, newer, length=length)
+        case.error_frame(grid + 2 * slot - 5, newer, length=1)
+        case.error_frame(grid + 2 * slot - 3, newer)
 
-    takeover_on_visit(1602, 18, 19)
+    takeover_on_visit(1602, 18, 19, 0)
     case.error_frame(1700, 22, length=1)
-    takeover_on_visit(1794, 21, 22)
+    takeover_on_visit(1794, 21, 22, 7)
 
     # Frames 28, 30, 32 and 34 start on the grid and are cut at beat 3 by frames that start
     # three edges later. The visit of slot 0 at beat 1 writes words 0 and 1 of its term on the
