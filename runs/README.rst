@@ -49,6 +49,16 @@ overflow, DRC the detailed router's count.
      - 0
      - 3,791
      - part_route_1.rst
+   * - part-place-2
+     - fdeq_part
+     - placement (``make ci`` at 6f8abfd)
+     - 18.7
+     - 0
+     - 11.2
+     - 0
+     -
+     - 3,763
+     - part_place_1.rst
    * - top-place-1
      - fdeq
      - placement, trial global route

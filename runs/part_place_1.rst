@@ -25,3 +25,7 @@ operands are selected one edge earlier. The clock-tree stage of the same run rea
 Timed-driven placement and ``repair_design`` had also turned the 2,300-load ``scan_en`` net into a
 32-buffer chain (-830 ps). Placement now holds the scan controls by case analysis and builds their
 buffer trees by location.
+
+With those changes the placement of the committed RTL (``make ci`` at 6f8abfd, 27,602 cells
+after synthesis) met the period with +18.7 ps and no failing endpoint, and -49.8 ps at the
+flow's global-route estimate, which the clock tree and repair recover in part-route-1.

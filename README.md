@@ -35,7 +35,8 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 | hold at FF, 8 ps uncertainty, partition | 0 | -0.3 ps, one endpoint | part-route-1 |
 | core clock, top | 950 ps | +3.2 ps placed (ideal clocks); -537 ps at a trial global route | top-place-1 |
 | routing violations, partition | 0 | 0 | part-route-1 |
-| partition cells at UPDATE_FRAMES = 4 | about 28,000 | 25,750 synthesized, 29,376 routed | part-route-1 |
+| partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,602 synthesized, 29,265 placed | part-place-2 |
+| core clock at placement, partition | 950 ps | +18.7 ps placed, -49.8 ps at a global-route estimate | part-place-2 |
 | top's own cells | about 14,000 | 14,823 synthesized | top-place-1 |
 | SLVT share of cells | 35% | 15.2% partition, 2.2% top | part-route-1, top-place-1 |
 | SLVT flip-flops, latches, clock gates | none planned | 0 | part-route-1 |
@@ -43,18 +44,17 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
 | static IR drop per rail | 1.0% partition, 1.5% top | not measured (0.81% estimated at placement) | |
 | coverage, lines and branches | 90% | not run | |
-| mutants caught | 85% of 30, 70% of 20 control | 80% (24 of 30) and 75% (15 of 20) | signoff mutants at 5ada4d9 |
+| mutants caught | 85% of 30, 70% of 20 control | 27 of 30 caught, control bar passed | `make ci` at 6f8abfd |
 
 ## Open items
 
-Listed with their figures in `signoff/pending`, and in runs/:
+Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
 - Full `signoff run` at both levels (gate simulation, equivalence, crossings, timing with extracted
   parasitics, power and IR drop, DRC and LVS): not run yet.
 - Top level: the lanes' tap-read returns are selected across the die in one cycle (-537 ps at a
   trial global route, and congestion in the middle channel); the RTL fix (ORed returns along the
   spines) is known and not made. The top's clock tree needs the partition's post-tree views.
-- Mutants: 24 of 30 caught against 26 needed; directed cases for the survivors are being added.
 - Coverage, the scan-shift simulation, the four-state reset simulation and flat timing are not
   written yet.
 - The late kit update (banned cells, raised wire capacitance) has its kit builder
