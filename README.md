@@ -43,8 +43,8 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 | partition utilization | 54% | 54% at floorplan, 58.6% after repair | part-route-1 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
 | static IR drop per rail | 1.0% partition, 1.5% top | not measured (0.81% estimated at placement) | |
-| coverage, lines and branches | 90% | not run | |
-| mutants caught | 85% of 30, 70% of 20 control | 27 of 30 caught, control bar passed | `make ci` at 6f8abfd |
+| coverage, lines and branches | 90% | 98.9% of lines, 98.5% of branches | `signoff run --only coverage` on the RTL of HEAD |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 control | `signoff run --only mutants` on the RTL of HEAD |
 
 ## Open items
 
@@ -55,7 +55,7 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
 - Top level: the lanes' tap-read returns are selected across the die in one cycle (-537 ps at a
   trial global route, and congestion in the middle channel); the RTL fix (ORed returns along the
   spines) is known and not made. The top's clock tree needs the partition's post-tree views.
-- Coverage, the scan-shift simulation, the four-state reset simulation and flat timing are not
+- The scan-shift simulation, the four-state reset simulation and flat timing are not
   written yet.
 - The late kit update (banned cells, raised wire capacitance) has its kit builder
   (`scripts/eco_kit.py`) but no ECO run yet.
