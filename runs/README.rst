@@ -59,6 +59,16 @@ overflow, DRC the detailed router's count.
      -
      - 3,763
      - part_place_1.rst
+   * - part-route-2
+     - fdeq_part
+     - routed, GDS, full sign-off run
+     - 3.2
+     - 0
+     - 14.6
+     - 0
+     - 0
+     - 4,010 (with repair)
+     - part_route_1.rst
    * - top-place-1
      - fdeq
      - placement, trial global route

@@ -17,8 +17,8 @@ report_corner_timing $reports/5_route_global_corners.txt
 
 # repair with the global route's parasitics
 # The margins cover the change to extracted parasitics, which cost up to
-# 10 ps of hold at the fast corner.
-repair_design
+# 10 ps of hold at the fast corner and 6% of slew on long nets.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 20
 global_route -start_incremental

@@ -31,8 +31,10 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 | bin-pair latency, second input beat to second output beat | 12 cycles | 10 | bench, every run |
 | error value to its tap write | 76 cycles | 75 (cut), 74 on the grid | bench, every run |
 | output frame spacing at full rate | 64 cycles | 64 | bench workload |
-| core clock at SS, 5% OCV, 29 ps setup uncertainty, partition | 950 ps | +2.2 ps slack, routed | part-route-1 |
-| hold at FF, 8 ps uncertainty, partition | 0 | -0.3 ps, one endpoint | part-route-1 |
+| core clock at SS, 5% OCV, 29 ps setup uncertainty, partition | 950 ps | +3.2 ps routed; sign-off slack check passes | part-route-2 |
+| hold at FF, 8 ps uncertainty, partition | 0 | +14.6 ps | part-route-2 |
+| static IR drop, partition | 1.0% | 0.39% | part-route-2 (sign-off ir) |
+| full sign-off, partition | SIGNOFF PASS | 24 checks pass; mutants, rtl and record fail | part-route-2 |
 | core clock, top | 950 ps | +3.2 ps placed (ideal clocks); -537 ps at a trial global route | top-place-1 |
 | routing violations, partition | 0 | 0 | part-route-1 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,602 synthesized, 29,265 placed | part-place-2 |
@@ -42,7 +44,7 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 | SLVT flip-flops, latches, clock gates | none planned | 0 | part-route-1 |
 | partition utilization | 54% | 54% at floorplan, 58.6% after repair | part-route-1 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
-| static IR drop per rail | 1.0% partition, 1.5% top | not measured (0.81% estimated at placement) | |
+| static IR drop, top | 1.5% | not measured | |
 | coverage, lines and branches | 90% | 98.9% of lines, 98.5% of branches | `signoff run --only coverage` on the RTL of HEAD |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 control | `signoff run --only mutants` on the RTL of HEAD |
 
