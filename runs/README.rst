@@ -67,7 +67,7 @@ overflow, DRC the detailed router's count.
      - 14.6
      - 0
      - 0
-     - 4,010 (with repair)
+     - not recorded
      - part_route_1.rst
    * - top-place-1
      - fdeq

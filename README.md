@@ -11,9 +11,9 @@ files.
 ![fdeq placed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it](doc/images/fdeq_place.png)
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints and flow are at full
-size. The partition has been taken to a routed, filled database and GDS by the flow; the top is
-placed on the partition's placed abstract. The top's clock tree and routing, the full
-`signoff run` at both levels and the kit-update ECO are open (see "Open items" below). RTL freeze
+size. The partition has been taken to a routed, filled database and GDS, and its first full
+`signoff run` passes all but three checks; the top is placed on the partition's placed abstract.
+The top's clock tree and routing, its full `signoff run` and the kit-update ECO are open (see "Open items" below). RTL freeze
 has not been declared.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -52,8 +52,9 @@ partition RTL of a state shortly before 6f8abfd (the gradient unit changed once 
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- Full `signoff run` at both levels (gate simulation, equivalence, crossings, timing with extracted
-  parasitics, power and IR drop, DRC and LVS): not run yet.
+- The partition's first full `signoff run` (part-route-2) passes 24 checks and fails mutants (25 of 30
+  at that level), rtl (99 registers not paired with the RTL, cause not found) and record. The top
+  has had no full run.
 - Top level: the lanes' tap-read returns are selected across the die in one cycle (-537 ps at a
   trial global route, and congestion in the middle channel); the RTL fix (ORed returns along the
   spines) is known and not made. The top's clock tree needs the partition's post-tree views.
@@ -61,7 +62,8 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   written yet.
 - The late kit update (banned cells, raised wire capacitance) has its kit builder
   (`scripts/eco_kit.py`) but no ECO run yet.
-- The partition's abstract is written from its placed database; the routed one is next.
+- The flow now writes the partition's abstract from its final database, but the top was placed on
+  views of the placed partition and has not been placed again.
 
 ## Building and testing
 
