@@ -26,7 +26,8 @@
   "rtl/top/fdeq_regfile.sv",
   "rtl/top/fdeq_sequencer.sv",
   "rtl/top/fdeq_spine_in.sv",
-  "rtl/top/fdeq_spine_out.sv"
+  "rtl/top/fdeq_spine_out.sv",
+  "rtl/top/fdeq_tap_return.sv"
  ],
  "inc": [],
  "clocks": [

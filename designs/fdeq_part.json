@@ -44,6 +44,7 @@
    "rtl/top/fdeq_sequencer.sv",
    "rtl/top/fdeq_spine_in.sv",
    "rtl/top/fdeq_spine_out.sv",
+   "rtl/top/fdeq_tap_return.sv",
    "tb/fdeq_tb.sv"
   ],
   "inc": [],

@@ -242,6 +242,18 @@ repeaters. The arrival includes the launching flip-flop (``DFFHQNx2``).
 Both legs use about half the cycle, and one cycle of M6 reaches about 1.2 mm before the ECO margin
 below is used up. Inputs therefore go on M6 first and on M4 where M6 is full.
 
+Tap responses travel the other way, from the lanes to the register file in the north strip. Only
+the lane that the register file is listening to answers, and the others return zero, so the
+responses of each row are ORed into one register (``u_return_south`` for P0 to P4,
+``u_return_middle`` for P5 to P7) that the placer puts between the row and the register file. The
+register file then ORs the two. The dropped-slot flags of each row are counted in the same
+registers. This costs one cycle of tap access time, and 72 wires reach the register file instead of
+the lanes' 272. Selecting the lane by ``TAP_INDEX`` across the die in one cycle had missed timing
+by 537 ps at a trial global route (top-place-1).
+
+Synthesis keeps each lane's spine modules apart until mapping. Otherwise equal registers of
+different lanes, such as the frame strobes, are merged into one that drives all eight partitions.
+
 Power grid
 ----------
 

@@ -93,6 +93,9 @@ module fdeq (
   logic [7:0]       tap_done;
   logic [7:0][31:0] tap_rdata;
   logic [7:0]       err_drop;
+  logic [1:0]       return_done;
+  logic [1:0][31:0] return_rdata;
+  logic [1:0][2:0]  return_drops;
 
   logic             data_enable;
 
@@ -242,15 +245,15 @@ module fdeq (
     .energy            (energy),
     .energy_frame      (energy_frame),
     .energy_seen       (energy_seen),
-    .err_drop          (err_drop),
+    .err_drops         (return_drops),
     .relay_valid       (relay_valid),
     .relay_write       (relay_write),
     .relay_preset      (relay_preset),
     .relay_index       (relay_index),
     .relay_wdata       (relay_wdata),
     .tap_listen        (tap_listen),
-    .tap_done          (tap_done),
-    .tap_rdata         (tap_rdata)
+    .tap_done          (return_done),
+    .tap_rdata         (return_rdata)
   );
 
   // APB slave
@@ -337,6 +340,27 @@ module fdeq (
       .err_drop       (err_drop[p])
     );
   end
+
+  // tap responses and drops of each row, ORed along its spine
+  fdeq_tap_return #(.LANES(5)) u_return_south (
+    .clk        (clk),
+    .lane_done  (tap_done[4:0]),
+    .lane_rdata (tap_rdata[4:0]),
+    .lane_drop  (err_drop[4:0]),
+    .done       (return_done[0]),
+    .rdata      (return_rdata[0]),
+    .drops      (return_drops[0])
+  );
+
+  fdeq_tap_return #(.LANES(3)) u_return_middle (
+    .clk        (clk),
+    .lane_done  (tap_done[7:5]),
+    .lane_rdata (tap_rdata[7:5]),
+    .lane_drop  (err_drop[7:5]),
+    .done       (return_done[1]),
+    .rdata      (return_rdata[1]),
+    .drops      (return_drops[1])
+  );
 
   // partitions
   fdeq_part u_part_0 (

@@ -21,7 +21,7 @@ module fdeq_regfile (
   input  logic [25:0]      energy,
   input  logic [3:0]       energy_frame,
   input  logic             energy_seen,
-  input  logic [7:0]       err_drop,
+  input  logic [1:0][2:0]  err_drops,
 
   output logic [7:0]       relay_valid,
   output logic             relay_write,
@@ -29,8 +29,8 @@ module fdeq_regfile (
   output logic [8:0]       relay_index,
   output logic [31:0]      relay_wdata,
   output logic [7:0]       tap_listen,
-  input  logic [7:0]       tap_done,
-  input  logic [7:0][31:0] tap_rdata
+  input  logic [1:0]       tap_done,
+  input  logic [1:0][31:0] tap_rdata
 );
 
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -79,6 +79,8 @@ module fdeq_regfile (
   logic [2:0]  tap_partition;
   logic        tap_issue;
   logic        tap_served;
+  logic        tap_answer;
+  logic [31:0] tap_word;
   logic [6:0]  preset_count;
   logic        preset_busy;
   logic        preset_request;
@@ -155,10 +157,16 @@ module fdeq_regfile (
   assign access_tap = access_word == WORD_TAP_DATA;
   assign access_error = !word_mapped || (access_write && !word_writable);
 
+  // the rows' tap responses, registered here so that the access sequence stays in this strip
+  always_ff @(posedge clk) begin
+    tap_answer <= |tap_done;
+    tap_word <= tap_rdata[0] | tap_rdata[1];
+  end
+
   // access sequence
   assign tap_partition = tap_index[11:9];
   assign tap_issue = state == STATE_TAP_QUEUE && !preset_busy;
-  assign tap_served = state == STATE_TAP_WAIT && tap_done[tap_partition];
+  assign tap_served = state == STATE_TAP_WAIT && tap_answer;
   assign busy = state == STATE_DECODE || state == STATE_TAP_QUEUE || state == STATE_TAP_WAIT;
 
   always_ff @(posedge clk) begin
@@ -228,7 +236,7 @@ module fdeq_regfile (
       acknowledge_rdata <= (access_error || access_write) ? 32'd0 : read_value;
     end else if (tap_served) begin
       acknowledge_error <= 1'b0;
-      acknowledge_rdata <= access_write ? 32'd0 : tap_rdata[tap_partition];
+      acknowledge_rdata <= access_write ? 32'd0 : tap_word;
     end
   end
 
@@ -299,12 +307,7 @@ module fdeq_regfile (
   end
 
   // slots dropped by the age check
-  always_comb begin
-    drop_total = 4'd0;
-    for (int p = 0; p < 8; p++) begin
-      drop_total = drop_total + 4'(err_drop[p]);
-    end
-  end
+  assign drop_total = 4'(err_drops[0]) + 4'(err_drops[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -52,17 +52,12 @@ module fdeq_spine_in (
   logic err_clk;
   logic tap_clk;
 
-  // every partition has its own copy of the shared strobes and fields, and the keep attribute
-  // stops synthesis from merging the eight copies into one register with eight long loads
-
   // the partition leaves reset one cycle after the top
-  (* keep *)
   always_ff @(posedge clk) begin
     part_rst_n <= rst_n;
   end
 
   // strobes and configuration
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_in_valid <= 1'b0;
@@ -91,7 +86,6 @@ module fdeq_spine_in (
     .gated_clk   (in_clk)
   );
 
-  (* keep *)
   always_ff @(posedge in_clk) begin
     part_in_frame <= in_frame;
     part_in_shift <= in_shift;
@@ -106,7 +100,6 @@ module fdeq_spine_in (
     .gated_clk   (err_clk)
   );
 
-  (* keep *)
   always_ff @(posedge err_clk) begin
     part_err_buffer <= err_buffer;
     part_err_frame <= err_frame;
@@ -123,7 +116,6 @@ module fdeq_spine_in (
     .gated_clk   (tap_clk)
   );
 
-  (* keep *)
   always_ff @(posedge tap_clk) begin
     part_tap_write <= tap_write;
     part_tap_index <= tap_index;

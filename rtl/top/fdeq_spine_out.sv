@@ -15,8 +15,11 @@ module fdeq_spine_out (
   output logic        err_drop
 );
 
-  logic data_clk;
-  logic tap_clk;
+  logic        data_clk;
+  logic        tap_clk;
+  logic        tap_heard;
+  logic        tap_hit;
+  logic [31:0] tap_word;
 
   // east port register, holding between beats
   fdeq_clock_gate u_data_gate (
@@ -39,14 +42,19 @@ module fdeq_spine_out (
   );
 
   always_ff @(posedge tap_clk) begin
-    tap_rdata <= part_tap_rdata;
+    tap_word <= part_tap_rdata;
   end
 
   // no reset, so that the partition outputs see no logic
   // the partition drives them low during its own reset, which ends after the top's
   always_ff @(posedge clk) begin
-    tap_done <= part_tap_done;
+    tap_heard <= tap_listen;
+    tap_hit <= part_tap_done;
     err_drop <= part_err_drop;
   end
+
+  // only the lane that was listening answers, so that the lanes' returns can be ORed
+  assign tap_done = tap_hit & tap_heard;
+  assign tap_rdata = tap_heard ? tap_word : 32'd0;
 
 endmodule
