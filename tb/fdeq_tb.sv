@@ -172,6 +172,7 @@ module fdeq_tb;
   bit          pending [2][32];
   longint      pending_beat [2][32];
   longint      last_update [32];
+  bit          group_updated [4];
   longint      write_edge_queue [$];
   int          write_slot_queue [$];
   longint      write_beat_queue [$];
@@ -573,6 +574,7 @@ module fdeq_tb;
     if (age + stored >= 1 && age + stored <= 4) begin
       slots_applied++;
       last_update[slot] = t;
+      group_updated[owner % 4] = 1'b1;
       if (t + 7 - pending_beat[buffer][slot] > longint'(tap_latency_max))
         tap_latency_max = int'(t + 7 - pending_beat[buffer][slot]);
       if (t + 7 - pending_beat[buffer][slot] < longint'(tap_latency_min))
@@ -1349,8 +1351,21 @@ module fdeq_tb;
   endtask
 
   // resets, with the workload's stimulus as traffic
-  logic [31:0] kept_tap_value [4096];
   bit          kept_tap [4096];
+  bit          cleared_slot [4][32];
+
+  // a tap as the setup left it, unknown before its first preset
+  function automatic logic [31:0] setup_tap(logic [11:0] index);
+    logic [31:0] value;
+    value = 'x;
+    for (int position = 0; position < MAX_WORDS && setup_mem[position][47:44] != 4'd0; position++) begin
+      if (setup_mem[position][47:44] == 4'd6)
+        value = index[8:7] == {1'b0, index[0]} ? 32'h0000_4000 : 32'd0;
+      if (setup_mem[position][47:44] == 4'd2 && setup_mem[position][43:32] == index)
+        value = setup_mem[position][31:0];
+    end
+    return value;
+  endfunction
 
   task automatic run_resets();
     int first_error [$];
@@ -1365,6 +1380,7 @@ module fdeq_tb;
     bit abandoned;
     bit busy;
     int kept_checked;
+    bit cleared_checked;
     longint preset_next;
 
     load_case("workload");
@@ -1379,10 +1395,10 @@ module fdeq_tb;
     for (int index = 0; index < 4096; index++)
       kept_tap[index] = 1'b0;
     for (int index = 0; index < MAX_WORDS && setup_mem[index][47:44] != 4'd0; index++)
-      if (setup_mem[index][47:44] == 4'd2 && setup_mem[index][40] == 1'b1) begin
+      if (setup_mem[index][47:44] == 4'd2)
         kept_tap[setup_mem[index][43:32]] = 1'b1;
-        kept_tap_value[setup_mem[index][43:32]] = setup_mem[index][31:0];
-      end
+    foreach (cleared_slot[group, slot])
+      cleared_slot[group][slot] = 1'b0;
 
     start_run();
     run_setup();
@@ -1403,6 +1419,16 @@ module fdeq_tb;
             asserted = $realtime;
             assert_cycle = cycle;
             assert_line = traffic_line;
+
+            // a visit due within a few edges may still land before the reset reaches the
+            // partitions, so its term is left out
+            foreach (pending[buffer, slot])
+              if (pending[buffer][slot]) begin
+                if ((2 * slot + 1 - (cycle - grid_base) % 64 + 64) % 64 > 8)
+                  cleared_slot[buffer_owner[buffer] % 4][slot] = 1'b1;
+                else
+                  group_updated[buffer_owner[buffer] % 4] = 1'b1;
+              end
           end
         join
         require(apb_ready_cycle >= assert_cycle, "the access meant to be in flight ended before rst_n");
@@ -1452,15 +1478,21 @@ module fdeq_tb;
     require(count_accepted == 1, "bench expected one error frame accepted after rst_n");
     compare_counters();
 
-    // tap contents kept
+    // Terms that no applied slot has reached still hold the setup's taps, the written ones
+    // and those of the slots that were pending when rst_n fell, which the reset must drop.
     kept_checked = 0;
+    cleared_checked = 1'b0;
     for (int index = 0; index < 4096; index++)
-      if (kept_tap[index]) begin
+      if (!group_updated[index[8:7]] && (kept_tap[index] || cleared_slot[index[8:7]][index[6:2]])) begin
         tap_read(12'(index), value);
-        check_value($sformatf("tap 0x%03h kept through rst_n", index), kept_tap_value[index], value);
+        check_value($sformatf("tap 0x%03h kept through rst_n", index), setup_tap(12'(index)), value);
         kept_checked++;
+        if (cleared_slot[index[8:7]][index[6:2]])
+          cleared_checked = 1'b1;
       end
-    require(kept_checked > 0, "no tap of terms 2 and 3 was written by the setup");
+    require(kept_checked > 0, "no tap was left untouched by the updates");
+    require(cleared_checked, "no slot pending at rst_n was in a term left untouched by the updates");
+    $display("bench: %0d taps kept through rst_n", kept_checked);
 
     // cut frames, stray beats and an off-grid start in the identity traffic
     for (int line = frame_start[3] + 21; line < frame_start[3] + 24; line++)
@@ -1718,6 +1750,8 @@ module fdeq_tb;
     visits_cancelled = 0;
     tap_latency_max = 0;
     tap_latency_min = 1000000;
+    foreach (group_updated[group])
+      group_updated[group] = 1'b0;
     out_latency_max = 0;
     out_pairs = 0;
     frame_cycles_max = 0;
