@@ -23,7 +23,7 @@ STAGES := \
   final:6_final:final:5_route.odb
 
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
-LIBRARY = flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
+LIBRARY = flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl flow/lib/clock.tcl
 
 .PHONY: help ci-part FORCE
 help:

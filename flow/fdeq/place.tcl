@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # legalizer never finishes. The strips are therefore taken off, the design
 # is placed freely, each strip's cells are drawn into its box, legalized and
 # held while the rest is placed again from scratch, and legalization runs
-# without regions.
+# without regions. Routability mode is left off, because over the
+# partitions only M7 is free and its inflation never settled.
 set strips {}
 foreach group [$block getGroups] {
   set region [$group getRegion]
@@ -23,7 +24,7 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 
-global_placement -routability_driven -density 0.60
+global_placement -density 0.60
 
 dict for {name strip} $strips {
   lassign $strip box members
@@ -43,7 +44,7 @@ dict for {name strip} $strips {
   }
 }
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -density 0.60
 
 dict for {name strip} $strips {
   foreach inst [lindex $strip 1] {
@@ -69,9 +70,9 @@ foreach inst [$block getInsts] {
 }
 set inverter INVx2[kit_vt_suffix [lindex $vts 0]]
 stitch_scan_chains {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} $inverter \
-  $reports/3_place_scan_chains_clk.txt $clk_flops
+  $reports/3_place_scan_chains_clk.txt $clk_flops order_scan_loops
 stitch_scan_chains {scan_in[18]} {scan_out[18]} $inverter \
-  $reports/3_place_scan_chains_pclk.txt $pclk_flops
+  $reports/3_place_scan_chains_pclk.txt $pclk_flops order_scan_loops
 global_connect
 
 # the scan controls are freed while their nets are buffered, because repair

@@ -10,6 +10,9 @@ set top_routing_layer M7
 # clock uncertainty (29) and the buffered wire of a 580 um spine leg
 set synth_margin 350
 
+# lane registers, synthesized apart from each other
+set lane_modules {fdeq_spine_in fdeq_spine_out}
+
 # kept off the scan chains
 set scan_exclude_modules {fdeq_sync fdeq_reset_sync}
 
@@ -135,5 +138,64 @@ proc report_strips {strips file} {
       [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] [llength $members] $outside [microns $worst] \
       $area [expr {100 * $area / $box_area}]]
   }
+  close $handle
+}
+
+# the insertion delay that a block's view gives its clock pin, rising, late
+proc block_insertion {block corner} {
+  set handle [open [block_views $block]/${block}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    utl::error FLW 60 "no insertion delay in the $corner view of $block"
+  }
+  return $delay
+}
+
+# Clock arrival at the partitions' registers (pin arrival and view
+# insertion) and at the top's port registers, against the mean arrival
+# at the top's registers, all late at the slow corner. The sign-off bar
+# for port registers is 5% of the period.
+proc report_partition_clocks {file} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set handle [open $file w]
+  puts $handle [format "top registers: %d, mean arrival %.1f ps" [llength $times] $mean]
+  puts $handle [format "%-12s %8s %10s %8s %8s" partition "pin ps" "insertion" "sum ps" "to mean"]
+  foreach inst [lsort -command compare_names [block_instances]] {
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set insertion [block_insertion [[$inst getMaster] getName] slow]
+    set sum [expr {$arrival + $insertion}]
+    puts $handle [format "%-12s %8.1f %10.1f %8.1f %8.1f" [$inst getName] $arrival $insertion $sum [expr {$sum - $mean}]]
+  }
+
+  set port_registers {}
+  foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
+                 [all_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_register $inst]} {
+      dict set port_registers [$inst getName] 1
+    }
+  }
+  set worst 0
+  set worst_name ""
+  foreach name [dict keys $port_registers] {
+    set pin [get_pins $name/CLK]
+    set off [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_name $name
+    }
+  }
+  puts $handle [format "port registers: %d, worst %.1f ps from the mean (%s)" [dict size $port_registers] $worst $worst_name]
   close $handle
 }

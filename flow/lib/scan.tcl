@@ -138,6 +138,38 @@ proc order_scan_chains {count columns members} {
   return $chains
 }
 
+# Flops are split by y into bands of equal length, and each chain runs
+# east through the south half of its band and back west through the north
+# half, so that it starts and ends at the west edge where its ports are.
+proc order_scan_loops {count columns members} {
+  set flops {}
+  foreach inst $members {
+    lappend flops [list {*}[instance_center $inst] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set order {}
+    foreach members [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] \
+            direction {-increasing -decreasing} {
+      set members [lsort -integer $direction -index 0 $members]
+      set size [llength $members]
+      for {set column 0} {$column < $columns} {incr column} {
+        set part [lrange $members [expr {$column * $size / $columns}] [expr {($column + 1) * $size / $columns - 1}]]
+        set part [lsort -integer [expr {$column % 2 ? "-decreasing" : "-increasing"}] -index 1 $part]
+        foreach flop $part {
+          lappend order [lindex $flop 2]
+        }
+      }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
 # the constant that drives an output port in the RTL is cut off, with any
 # buffer between them
 proc free_output_port {name} {
@@ -197,7 +229,7 @@ proc remove_dangling {inst} {
 # value relative to the bit shifted in. Without a list of flip-flops every
 # scan flip-flop is stitched; a level with several clocks calls this once
 # for each clock with its own flip-flops.
-proc stitch_scan_chains {inputs outputs inverter file {flops {}}} {
+proc stitch_scan_chains {inputs outputs inverter file {flops {}} {order order_scan_chains}} {
   set block [ord::get_db_block]
   if {![llength $flops]} {
     foreach inst [$block getInsts] {
@@ -206,7 +238,7 @@ proc stitch_scan_chains {inputs outputs inverter file {flops {}}} {
       }
     }
   }
-  set chains [order_scan_chains [llength $inputs] 8 $flops]
+  set chains [$order [llength $inputs] 8 $flops]
   set excluded [scan_excluded]
   set handle [open $file w]
   puts $handle [format "%-6s %-8s %-9s %s" chain position inverted instance]

@@ -34,6 +34,14 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$block_args {*}
 hierarchy -check -top $design
 yosys proc
 
+# lanes keep their own registers until mapping, since opt_merge joins equal
+# registers of different lanes into one that drives the whole die
+if {[info exists lane_modules]} {
+  foreach module $lane_modules {
+    setattr -mod -set keep_hierarchy 1 $module "${module}\$*"
+  }
+}
+
 # registers that stay off the scan chains
 foreach module $scan_exclude_modules {
   setattr -set scan_exclude 1 "$module/t:\$*dff*" "${module}\$*/t:\$*dff*"
@@ -46,8 +54,11 @@ regexp -- {-period\s+([0-9.]+)} [read $sdc] -> period
 close $sdc
 set delay_target [expr {$period - $synth_margin}]
 
-# Booth multipliers, and no generic ABC pass ahead of the mapping
-synth -flatten -top $design -noabc -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Booth multipliers, and no generic ABC pass ahead of the mapping. State
+# machines keep their RTL encoding: a one-hot recoding left unnamed copies
+# of the old state bits, and the comparison with the RTL then paired none
+# of the registers that the state decides.
+synth -flatten -top $design -noabc -nofsm -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # register names survive mapping when each bit has its own wire
@@ -66,6 +77,8 @@ puts $file "set_driving_cell BUFx2$primary"
 puts $file "set_load 3.9"
 close $file
 abc -D $delay_target -constr $constraints {*}$liberty_args {*}$dont_use_args
+setattr -mod -unset keep_hierarchy
+flatten
 
 splitnets
 opt_clean -purge
@@ -75,6 +88,9 @@ check -assert -mapped
 
 # cell counts
 proc cell_count {selection} {
+  if {$selection eq ""} {
+    return 0
+  }
   set found [string trim [tee -q -s result.string select -list {*}$selection]]
   if {$found eq ""} {
     return 0
@@ -96,6 +112,9 @@ foreach macro $macros {
 }
 
 set macro_cells [lmap macro $macros { string cat t:$macro }]
+if {[info exists blocks]} {
+  lappend macro_cells {*}[lmap block $blocks { string cat t:$block }]
+}
 set sequential {t:DFF* t:SDF*}
 set latches {t:DHL* t:DLL*}
 set gates {t:ICG*}
@@ -112,7 +131,7 @@ puts $report [format "%-24s %8d" "flip-flops" [cell_count $sequential]]
 puts $report [format "%-24s %8d" "latches" [cell_count $latches]]
 puts $report [format "%-24s %8d" "clock gates" [cell_count $gates]]
 puts $report [format "%-24s %8d" "buffers and inverters" [cell_count {t:BUF* t:INV* t:HB*}]]
-puts $report [format "%-24s %8d" "macros" [cell_count $macro_cells]]
+puts $report [format "%-24s %8d" "macros and blocks" [cell_count $macro_cells]]
 foreach vt $vts {
   set count [cell_count t:*[kit_vt_suffix $vt]]
   puts $report [format "%-24s %8d  %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
