@@ -1,4 +1,4 @@
-include = "signoff/fdeq.limits.toml"
+include = ["signoff/fdeq.limits.toml", "flow/fdeq/feed_points.toml"]
 design = "design.json"
 patience = 4
 
@@ -38,3 +38,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# APB byte lanes: registers are word-aligned, so the two low address bits are not read
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word at an aligned offset"
+
+# crossings between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "request_write_reg", "u_regfile.g_request_sync[*].u_sync.data_in_reg", "acknowledge_reg", "acknowledge_error_reg", "u_apb_bridge.g_response_sync[*].u_sync.data_in_reg", "u_core_reset.stage_last_reg"]
+reason = "four-phase level handshake: the request and acknowledge levels and their held fields each pass a two-stage synchronizer, and the receiver reads the fields one cycle after it sees the level; the core reset's state reaches pclk the same way"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_first_reg", "u_core_reset.stage_last_reg"]
+reason = "asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage_first_reg", "u_apb_reset.stage_last_reg"]
+reason = "asserted asynchronously, released through the APB reset synchronizer"
