@@ -113,5 +113,95 @@ expect 1 "bad.rules:80: table row not understood" python3 $scripts/eco_kit.py --
 grep -v 'layer M5' $platform/setRC.tcl >$work/bad_setRC.tcl
 expect 1 "no set_layer_rc for M5" python3 $scripts/eco_kit.py --output $work/kit_bad --set-rc $work/bad_setRC.tcl
 
+# scan shift on small netlists
+scan=$work/scan
+mkdir -p $scan
+python3 $scripts/tests/test_design.py fdeq_part $scan/part.v --flops 40 || exit 1
+python3 $scripts/tests/test_design.py fdeq $scan/top.v --flops 11 || exit 1
+for fault in cut off_chain outputs_swapped falling_edge enable_low unknown_pin; do
+  python3 $scripts/tests/damage_netlist.py $scan/part.v $scan/part_$fault.v $fault || exit 1
+done
+python3 $scripts/tests/damage_netlist.py $scan/top.v $scan/top_cut.v top_cut || exit 1
+bare_python=$(python3 -c 'import sys; print(sys.executable)')
+shift_sim="python3 $scripts/scan_shift.py"
+icarus="--simulator icarus"
+expect 0 "PASS chain 1: pattern out after 20 cycles, not inverted" $shift_sim fdeq_part $scan/part.v --work $scan/run
+expect 0 "PASS chain 1: pattern out after 20 cycles, not inverted" $shift_sim fdeq_part $scan/part.v --work $scan/run $icarus
+expect 0 "PASS chain 18: pattern out after 11 cycles, inverted" $shift_sim fdeq $scan/top.v --partition $scan/part.v --work $scan/run
+expect 0 "PASS chain 18: pattern out after 11 cycles, inverted" $shift_sim fdeq $scan/top.v --partition $scan/part.v --work $scan/run $icarus
+expect 1 "FAIL chain 1 after 7 stages at net u_core_chain1_reg_q_6: reaches no scan flip-flop" $shift_sim fdeq_part $scan/part_cut.v --work $scan/run
+expect 1 "FAIL fdeq_part scan flip-flops on a chain: 39 of 40" $shift_sim fdeq_part $scan/part_off_chain.v --work $scan/run $icarus
+expect 1 "FAIL chain 0 after 20 stages at net u_core_chain0_reg_q_19: ends at scan_out[1]" $shift_sim fdeq_part $scan/part_outputs_swapped.v --work $scan/run
+expect 1 "FAIL chain 0: pattern out after 19 cycles, not inverted (limit 20 cycles" $shift_sim fdeq_part $scan/part_falling_edge.v --work $scan/run
+expect 1 "FAIL chain 0: pattern out after 19 cycles, not inverted (limit 20 cycles" $shift_sim fdeq_part $scan/part_falling_edge.v --work $scan/run $icarus
+expect 1 "FAIL chain 1: pattern never seen at scan_out[1]" $shift_sim fdeq_part $scan/part_enable_low.v --work $scan/run
+expect 1 "FAIL chain 1: pattern never seen at scan_out[1]" $shift_sim fdeq_part $scan/part_enable_low.v --work $scan/run $icarus
+expect 1 "Pin not found: 'Z'" $shift_sim fdeq_part $scan/part_unknown_pin.v --work $scan/run
+expect 1 "is not a port of u_core.chain0_reg_so" $shift_sim fdeq_part $scan/part_unknown_pin.v --work $scan/run $icarus
+expect 1 "FAIL chain 17 after 3 stages" $shift_sim fdeq $scan/top_cut.v --partition $scan/part.v --work $scan/run
+expect 1 "the top needs --partition" $shift_sim fdeq $scan/top.v --work $scan/run
+expect 1 "holds fdeq, not fdeq_part" $shift_sim fdeq_part $scan/top.v --work $scan/run
+expect 1 "is missing or empty" $shift_sim fdeq_part $scan/absent.v --work $scan/run
+expect 1 "verilator is not on PATH" env PATH=/nonexistent $bare_python $scripts/scan_shift.py fdeq_part $scan/part.v --work $scan/run
+expect 1 "iverilog or vvp is not on PATH" env PATH=/nonexistent $bare_python $scripts/scan_shift.py fdeq_part $scan/part.v --work $scan/run $icarus
+expect 1 "timed out" $shift_sim fdeq $scan/top.v --partition $scan/part.v --work $scan/run --timeout 2
+
+# reset simulation of the RTL, clean and with one reset removed in a copy
+reset_sim="python3 $scripts/reset_sim.py"
+copies=$work/reset
+rm -rf $copies
+for copy in part top_apb top_core missing; do
+  mkdir -p $copies/$copy && cp -r rtl $copies/$copy/
+done
+sed -i '/tap_done     <= 1.b0;/d' $copies/part/rtl/part/fdeq_tap_access.sv
+sed -i '0,/pready <= 1.b0;/{//d}' $copies/top_apb/rtl/top/fdeq_apb_bridge.sv
+sed -i '0,/out_valid <= 1.b0;/{//d}' $copies/top_core/rtl/top/fdeq_out_delay.sv
+rm $copies/missing/rtl/part/fdeq_filter.sv
+expect 0 "PASS reset_sim fdeq_part: 0 failed" $reset_sim fdeq_part --work $copies/run
+expect 0 "PASS reset_sim fdeq: 0 failed" $reset_sim fdeq --work $copies/run
+expect 1 "FAIL tap_done: unknown in 64 of" $reset_sim fdeq_part --root $copies/part --work $copies/run
+expect 1 "FAIL pready: unknown in" $reset_sim fdeq --root $copies/top_apb --work $copies/run
+expect 1 "FAIL out_valid: unknown in" $reset_sim fdeq --root $copies/top_core --work $copies/run
+expect 1 "missing RTL: build/checks/tests/reset/missing/rtl/part/fdeq_filter.sv" $reset_sim fdeq_part --root $copies/missing --work $copies/run
+expect 1 "yosys is not on PATH" env PATH=/nonexistent $bare_python $scripts/reset_sim.py fdeq_part --work $copies/run
+
+# flat timing of a small top with two instances of a small partition
+flat=$work/flat
+rm -rf $flat
+python3 $scripts/tests/flat_design.py $flat || exit 1
+python3 $scripts/tests/flat_design.py $flat/long --chain 40 || exit 1
+
+# faults in copies
+mkdir -p $flat/faults
+cp $flat/tiny_part/6_final_slow.spef $flat/faults/part_6_final_slow.spef
+awk '$1 == "*D_NET" && $2 == "stage_2_y" { skip = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+  $flat/tiny_part/6_final_slow.spef >$flat/faults/part_cut_6_final_slow.spef
+awk '$1 == "*D_NET" && $2 == "link_1" { skip = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+  $flat/tiny/6_final_slow.spef >$flat/faults/top_cut_6_final_slow.spef
+{ cat $flat/func.sdc; echo 'puts "flat_timing setup unknown"'; } >$flat/faults/stray.sdc
+{ cat $flat/func.sdc; echo 'set_clock_latency'; } >$flat/faults/broken.sdc
+echo 'set_load 5 [all_outputs]' >$flat/faults/unclocked.sdc
+
+flat_timing="python3 $scripts/flat_timing.py $flat --top tiny --block tiny_part --output $flat/run"
+func="--sdc func=$flat/func.sdc"
+expect 0 "PASS flat_timing tiny: 0 of 12 items failed" $flat_timing $func --sdc shift=$flat/shift.sdc
+expect 1 "FAIL tight slow setup: worst slack -214.3 ps" $flat_timing --sdc tight=$flat/tight.sdc --corners slow
+expect 1 "FAIL early fast hold: worst slack -106.7 ps" $flat_timing --sdc early=$flat/early.sdc --corners fast
+expect 1 "FAIL func slow setup: worst slack -" $flat_timing $func --corners slow --top-netlist $flat/long/tiny/6_final.v \
+  --block-netlist $flat/long/tiny_part/6_final.v --block-spef "$flat/long/tiny_part/6_final_{corner}.spef"
+expect 1 "FAIL $flat/faults/part_6_final_fast.spef is missing or empty" $flat_timing $func \
+  --block-spef "$flat/faults/part_6_final_{corner}.spef"
+expect 1 "FAIL func slow parasitics: 2 loaded nets unannotated, 0 partially annotated (u_part_0/stage_2/Y, u_part_1/stage_2/Y)" \
+  $flat_timing $func --corners slow --block-spef "$flat/faults/part_cut_6_final_{corner}.spef"
+expect 1 "FAIL func slow parasitics: 0 loaded nets unannotated, 1 partially annotated (middle_inverter/Y)" \
+  $flat_timing $func --corners slow --top-spef "$flat/faults/top_cut_6_final_{corner}.spef"
+expect 1 "no instance of tiny_part in tiny_part" $flat_timing $func --corners slow --top tiny_part \
+  --top-netlist $flat/tiny_part/6_final.v
+expect 1 "FAIL unclocked slow setup: no path timed" $flat_timing --sdc unclocked=$flat/faults/unclocked.sdc --corners slow
+expect 1 "line not understood: flat_timing setup unknown" $flat_timing --sdc func=$flat/faults/stray.sdc --corners slow
+expect 1 "FAIL func slow: sta exited with 1" $flat_timing --sdc func=$flat/faults/broken.sdc --corners slow
+expect 1 "FAIL func slow: timed out (limit 1 s" $flat_timing $func --corners slow --timeout 1
+expect 1 "sta is not on PATH" env PATH=/nonexistent $bare_python $scripts/flat_timing.py $flat --top tiny --block tiny_part $func
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
