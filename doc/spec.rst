@@ -127,7 +127,8 @@ and each output part is
    Z  = sat10((S + 2^(t-1)) >>> t)   sat10 clamps to -512..511
 
 which is a rounding half up toward plus infinity. The shift of a frame is taken from
-``REF_EXP`` as it stands when the frame's first beat is accepted.
+``REF_EXP`` as it stands when the frame's first beat is accepted. A copy of the register beside
+the input ports takes a write one cycle after the register file does.
 
 Adaptation
 ----------

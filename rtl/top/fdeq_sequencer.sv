@@ -63,6 +63,7 @@ module fdeq_sequencer (
   logic       accept;
   logic       history_hit;
   logic [3:0] history_shift;
+  logic [3:0] reference;
 
   logic [8:0] settle_count;
   logic       settled;
@@ -98,9 +99,18 @@ module fdeq_sequencer (
     end
   end
 
+  // REF_EXP is copied beside the input ports, because the register file lies across the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference <= 4'd0;
+    end else begin
+      reference <= ref_exp;
+    end
+  end
+
   fdeq_align u_align (
     .exponent  (in_exponent),
-    .reference (ref_exp),
+    .reference (reference),
     .shift     (beat_shift)
   );
 
