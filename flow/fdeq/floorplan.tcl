@@ -228,8 +228,11 @@ proc bits {base first count} {
 }
 
 proc west_lane {lane} {
-  return [concat [bits in_data [expr {32 * $lane}] 32] [bits err_data [expr {32 * $lane}] 32] \
-    [bits scan_in [expr {2 * $lane}] 2] [bits scan_out [expr {2 * $lane}] 2]]
+  return [concat [bits in_data [expr {32 * $lane}] 32] [bits err_data [expr {32 * $lane}] 32]]
+}
+
+proc scan_lane {lane} {
+  return [concat [bits scan_in [expr {2 * $lane}] 2] [bits scan_out [expr {2 * $lane}] 2]]
 }
 
 proc east_lane {lane} {
@@ -289,6 +292,19 @@ place_row "lanes 5 to 7" $upper_east east [expr {$notch_y - $margin - 1 - [lleng
 set apb [concat pclk presetn psel penable pwrite [port_bits paddr] [port_bits pwdata] [port_bits prdata] pready pslverr]
 set apb_pitch 0.384
 place_row "apb" $apb north [expr {$notch_x / 2 - [llength $apb] * $apb_pitch / 2}] $apb_pitch
+
+# Each partition's chains pass through the top on pins straight below the
+# partition's own scan pins, or above them for the upper row, because a
+# functional-mode budget of 380 ps on those ports does not reach across the
+# die.
+set scan_mterm [$part_master findMTerm {scan_in[0]}]
+set scan_box [lindex [[lindex [$scan_mterm getMPins] 0] getGeometry] 0]
+set scan_offset [microns [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
+set scan_pitch 0.288
+foreach lane {0 1 2 3 4 5 6 7} x $part_x {
+  place_row "scan, lane $lane" [scan_lane $lane] [expr {$lane < 5 ? "south" : "north"}] \
+    [expr {$x + $scan_offset}] $scan_pitch
+}
 
 set clock_channel [expr {([lindex $part_x 1] + $part_width + [lindex $part_x 2]) / 2}]
 place_row "clock, reset" {clk rst_n} south [expr {$clock_channel - 0.5}] 1.0
@@ -429,6 +445,15 @@ foreach inst [$block getInsts] {
     if {[string match $prefix.* $name]} {
       assign $inst $name_of_strip
     }
+  }
+}
+
+# The register file's relay and listen registers take the names of the
+# top's nets. They stay beside the access sequence that sets them, so that
+# only their outputs cross the die.
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [regexp {^(relay_|tap_listen)} [bare_name [$inst getName]]]} {
+    assign $inst north
   }
 }
 

@@ -82,6 +82,23 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 buffer_tree [get_nets scan_en] BUFx4f[kit_vt_suffix [lindex $vts 0]] 16
 
+# The core reset reaches about 3,700 registers across the die in one cycle.
+# Synthesis strings its buffers by netlist order, so they are removed and
+# each net with hundreds of loads gets a tree by location.
+# Clock nets, gated ones too, are left to the tree builder.
+remove_buffers
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" || $name in {clk pclk scan_en} || [llength [$net getITerms]] <= 200} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  buffer_tree [sta::find_net $name] BUFx4f[kit_vt_suffix [lindex $vts 0]] 16
+}
+
 # electrical repair
 buffer_ports
 repair_design
