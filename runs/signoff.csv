@@ -1,0 +1,16 @@
+name,figure,value
+fdeq_part,bench_frame_cycles,64
+fdeq_part,bench_out_latency_cycles,10
+fdeq_part,bench_tap_latency_cycles,66
+fdeq_part,cell_area_um2,4021.82
+fdeq_part,core_area_um2,9218.29
+fdeq_part,die_area_um2,9637.73
+fdeq_part,excepted_endpoints,0
+fdeq_part,exceptions,4
+fdeq_part,hold_slack_ns,0.012702
+fdeq_part,period_ns,0.95
+fdeq_part,power_mw,6.40101
+fdeq_part,setup_slack_ns,0.00263
+fdeq_part,synth_cells,27643
+fdeq_part,timed_endpoints,11618
+fdeq_part,wire_length_um,169245
