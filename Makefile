@@ -111,7 +111,7 @@ ci-scripts:
 	bash scripts/tests/run_tests.sh
 
 ci-bench:
-	signoff run signoff/fdeq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fdeq-function
+	signoff run signoff/fdeq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/fdeq-function
 	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_CI)/fdeq_part-function
 
 ci-floorplan: fdeq_part-place
@@ -121,3 +121,30 @@ ci-floorplan: fdeq_part-place
 ci-early: fdeq_part-place fdeq-synth
 	signoff run signoff/fdeq_part.toml --early $(BUILD)/fdeq_part/3_place.odb --out $(SIGNOFF_CI)/fdeq_part-early
 	signoff run signoff/fdeq.toml --early $(BUILD)/fdeq/1_synth.v --out $(SIGNOFF_CI)/fdeq-early
+
+# sign-off: every level from the sources to GDS, the sign-off command on
+# each, and the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: signoff signoff-checks
+signoff: fdeq_part-final fdeq-final
+	@status=0; \
+	signoff run signoff/fdeq_part.toml --record --out $(SIGNOFF_OUT)/fdeq_part || status=1; \
+	signoff run signoff/fdeq.toml --record --out $(SIGNOFF_OUT)/fdeq || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	@status=0; \
+	python3 scripts/scan_shift.py fdeq_part $(BUILD)/fdeq_part/6_final.v --work $(BUILD)/scan_shift/fdeq_part --threads $(THREADS) || status=1; \
+	python3 scripts/scan_shift.py fdeq $(BUILD)/fdeq/6_final.v --partition $(BUILD)/fdeq_part/6_final.v \
+	  --work $(BUILD)/scan_shift/fdeq --threads $(THREADS) || status=1; \
+	python3 scripts/reset_sim.py fdeq_part --work $(BUILD)/reset_sim/fdeq_part || status=1; \
+	python3 scripts/reset_sim.py fdeq --work $(BUILD)/reset_sim/fdeq || status=1; \
+	python3 scripts/flat_timing.py $(BUILD) || status=1; \
+	$(PYTHON_OR) scripts/check_floorplan.py fdeq_part $(BUILD)/fdeq_part/6_final.odb --halo 1.08 || status=1; \
+	$(PYTHON_OR) scripts/check_floorplan.py fdeq $(BUILD)/fdeq/6_final.odb --halo 1.08 || status=1; \
+	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq_part/6_final.odb || status=1; \
+	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq/6_final.odb || status=1; \
+	exit $$status

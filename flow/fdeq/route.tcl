@@ -12,7 +12,10 @@ set summary $reports/5_route_summary.txt
 # global route
 # Without -allow_congestion an overflow stops the run here, and the
 # report shows where it lies.
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+# The spines and the reset cross the die in one cycle, so the worst fifth
+# of the nets go first and take the layers of least resistance.
+global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing $reports/5_route_global_corners.txt
 

@@ -176,14 +176,21 @@ proc report_partition_clocks {file} {
   }
 
   set port_registers {}
-  foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
-                 [all_fanin -to [all_outputs] -flat -startpoints_only]] {
-    if {[$pin is_top_level_port]} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] 1
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [driver_of [$bterm getNet]]
+      if {$driver ne "NULL" && [is_register [$driver getInst]]} {
+        dict set port_registers [[$driver getInst] getName] 1
+      }
+    } else {
+      foreach iterm [loads_of [$bterm getNet]] {
+        if {[is_register [$iterm getInst]]} {
+          dict set port_registers [[$iterm getInst] getName] 1
+        }
+      }
     }
   }
   set worst 0
