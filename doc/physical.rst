@@ -297,12 +297,24 @@ workload's activity in the power run.
 Clocks
 ------
 
-``clk`` enters on the west edge of the lower leg. The top's tree feeds the west strip, the spine
+``clk`` enters on the south edge between P1 and P2. The top's tree feeds the west strip, the spine
 registers in the south spine and the middle channel, the eight partition clock pins, the east
 strip and the ``clk`` side of the register file in the north strip. Each partition builds its own
 tree, and its insertion delay is carried in the partition's Liberty so that the top balances its
 own flip-flops against the partitions' flip-flops. The input and output port registers must lie
 within 5% of the period (47.5 ps) of the mean clock arrival.
+
+The top's tree is built in two levels. The stock tree builder, given the whole L, left the
+ungated registers 360 to 885 ps after the port, because it put the partitions and the clock gates
+on a tree of their own and padded the registers' branches unevenly. The register sinks are
+therefore split into the five strips around the partitions (west, south, middle, north and east),
+each strip gets a tap buffer at the centre of its sinks, and the tree builder builds only the
+trees below the taps, below the clock gates and for ``pclk``. A buffer beside the port drives the
+trunk to the taps, and every clock gate and partition pin hangs on the trunk through a buffer of
+its own. The trunk's long branches get repeaters. Delay buffers then go in front of each tap,
+gate and partition until the mean arrival at its registers, counting a partition's insertion
+delay from its view and a gate's own branch, meets the latest that any of them reaches without
+delay.
 
 The spine paths have about 400 ps of slack (estimate), so the tree is balanced for hold between
 neighbouring spine stages rather than for setup. Clock gates (the kit's ICG behind the wrapper)

@@ -79,3 +79,33 @@ overflow, DRC the detailed router's count.
      -
      - 3,019
      - top_place_1.rst
+   * - part-route-3
+     - fdeq_part
+     - routed, GDS, SIGNOFF PASS
+     - 2.6
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 4,022
+     - part_route_3.rst
+   * - top-place-2
+     - fdeq
+     - placement, trial global route
+     - -21.1 (placed), -347.7 (routed estimate)
+     - -22.3 (placed)
+     - 10.8
+     - 57 cells
+     -
+     - 3,101
+     - top_place_2.rst
+   * - top-place-3
+     - fdeq
+     - placement, trial global route
+     - -1.8 (placed), -225.9 (routed estimate), -154.1 resistance-aware
+     - -4.1 (placed)
+     - 10.7
+     - 18 cells
+     -
+     - 3,629
+     - top_place_2.rst

@@ -11,23 +11,248 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# clock tree
-# The tree builder balances the partitions' clock pins against the
-# registers with the insertion delay of their views.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -repair_clock_nets -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-set root [[$block findBTerm clk] getNet]
+# Each clock pin (a partition's or a clock gate's) gets a buffer beside it
+# fed from the trunk.
+proc attach_to_trunk {trunk pins master} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach pin $pins {
+    set name [[$pin getInst] getName]_clock_buffer
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [location $pin] x y
+    $buffer setLocation [dbu [expr {$x - 1.0}]] [dbu [expr {$y - 1.5}]]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    [$buffer findITerm A] connect $trunk
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend buffers $buffer
+  }
+  return $buffers
+}
 
-# gated branches
-set gates {}
+# Delay buffers go in front of each pin's buffer until the arrival at its
+# registers, the pin's arrival plus its offset, is within a step (about
+# 25 ps) of the target. A partition's offset is its view's insertion delay,
+# a clock gate's the latency of its own branch.
+proc delay_to_target {pins buffers offsets target delay_master report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  puts $handle [format "target %.1f ps" $target]
+  for {set round 1} {$round <= 8} {incr round} {
+    set added 0
+    foreach pin $pins buffer $buffers {
+      set missing [expr {$target - [arrival $pin] - [{*}$offsets $pin]}]
+      set count [expr {int($missing / 25.0)}]
+      set input [$buffer findITerm A]
+      lassign [location $input] x y
+      for {set k 0} {$k < $count} {incr k} {
+        set name [[$pin getInst] getName]_clock_delay_${round}_$k
+        set inst [odb::dbInst_create $block $delay_master $name]
+        $inst setLocation [dbu [expr {$x - 1.0 - 0.5 * $k}]] [dbu $y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$input getNet]
+        $input disconnect
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        $input connect $net
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    puts $handle [format "round %d: %d delay buffers" $round $added]
+    if {!$added} {
+      break
+    }
+  }
+  foreach pin $pins {
+    set offset [{*}$offsets $pin]
+    puts $handle [format "%-48s pin %6.1f ps, offset %6.1f ps, sum %6.1f ps" [[$pin getInst] getName] \
+      [arrival $pin] $offset [expr {[arrival $pin] + $offset}]]
+  }
+  close $handle
+}
+
+proc partition_offset {pin} {
+  return [block_insertion [[[$pin getInst] getMaster] getName] slow]
+}
+
+proc gate_offset {pin} {
+  set times [lmap iterm [clock_sinks [output_net [$pin getInst]]] { arrival $iterm }]
+  return [expr {[mean $times] - [arrival $pin]}]
+}
+
+# Delay buffers go in front of each tap until the mean arrival at its
+# strip's registers is within a step (about 25 ps) of the latest strip's,
+# or of the target if that is later.
+proc balance_taps {taps delay_master report {target 0.0}} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  for {set round 1} {$round <= 6} {incr round} {
+    set means {}
+    dict for {strip tap} $taps {
+      dict set means $strip [mean [lmap iterm [clock_sinks [output_net $tap]] { arrival $iterm }]]
+    }
+    set latest [tcl::mathfunc::max $target {*}[dict values $means]]
+    puts $handle [format "round %d: %s" $round [join [lmap {strip at} $means { format "%s %.1f" $strip $at }] ", "]]
+    set added 0
+    dict for {strip tap} $taps {
+      set missing [expr {$latest - [dict get $means $strip]}]
+      set count [expr {int($missing / 25.0)}]
+      set input [$tap findITerm A]
+      lassign [location $input] x y
+      for {set k 0} {$k < $count} {incr k} {
+        set feed [$input getNet]
+        set name clock_delay_${strip}_${round}_$k
+        set inst [odb::dbInst_create $block $delay_master $name]
+        $inst setLocation [dbu [expr {$x - 1.0 - $k}]] [dbu $y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $feed
+        $input disconnect
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        $input connect $net
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    if {!$added} {
+      break
+    }
+  }
+  dict for {strip tap} $taps {
+    set times [lmap iterm [clock_sinks [output_net $tap]] { arrival $iterm }]
+    puts $handle [format "%-8s %5d sinks %6.1f to %6.1f ps, mean %6.1f ps" $strip [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+  }
+  close $handle
+}
+
+# partition clocks
+# The tree builder put the partitions and the clock gates on a macro tree
+# and padded the registers' tree to their insertion delay unevenly, so that
+# the ungated registers spread from 360 to 885 ps. The partitions' clock
+# pins are therefore taken off before the tree is built and hung on it
+# afterwards.
+set partition_pins {}
+foreach inst [lsort -command compare_names [block_instances]] {
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  lappend partition_pins $pin
+}
+
+# regional taps
+# Even without the partitions the tree builder spread the ungated registers
+# from 480 to 740 ps over the L, with the east strip 160 ps behind the
+# middle channel. The clock sinks are therefore split into the five strips
+# around the partitions, each strip gets a tap buffer at the centre of its
+# sinks and its own tree, and the taps are balanced by hand below.
+set root [[$block findBTerm clk] getNet]
+set part_boxes [lmap inst [lsort -command compare_names [block_instances]] { $inst getBBox }]
+set west_x [microns [[lindex $part_boxes 0] xMin]]
+set east_x [microns [[lindex $part_boxes 4] xMax]]
+set north_y [microns [[lindex $part_boxes 5] yMax]]
+set middle_y [microns [expr {([[lindex $part_boxes 0] yMin] + [[lindex $part_boxes 0] yMax]) / 2}]]
+set tap_sinks {}
+set gate_pins {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[is_clock_gate [$iterm getInst]]} {
+    $iterm disconnect
+    lappend gate_pins $iterm
+    continue
+  }
+  lassign [location $iterm] x y
+  if {$x < $west_x} {
+    set strip west
+  } elseif {$x > $east_x} {
+    set strip east
+  } elseif {$y > $north_y} {
+    set strip north
+  } elseif {$y > $middle_y} {
+    set strip middle
+  } else {
+    set strip south
+  }
+  dict lappend tap_sinks $strip $iterm
+}
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set taps {}
+dict for {strip sinks} $tap_sinks {
+  set xs [lmap iterm $sinks { lindex [location $iterm] 0 }]
+  set ys [lmap iterm $sinks { lindex [location $iterm] 1 }]
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$strip]
+  $tap setLocation [dbu [mean $xs]] [dbu [mean $ys]]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $root
+  set net [odb::dbNet_create $block clock_tap_${strip}_net]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set taps $strip $tap
+}
+detailed_placement
+
+# trees below the taps, pclk and the clock gates, which need a tree only if listed
+set tree_nets [lmap strip [dict keys $taps] { string cat clock_tap_${strip}_net }]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
-    lappend gates $inst
+    lappend tree_nets [[output_net $inst] getName]
   }
 }
-balance_clock_gates $root [lsort -command compare_names $gates] {} BUFx12_ASAP7_75t_L 24.0 8.0 0.6 \
-  $reports/4_cts_balance.txt
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# trunk from a buffer beside the port to the taps
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block $tap_master clock_root_buffer]
+$root_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 2.0]}]
+$root_buffer setPlacementStatus PLACED
+foreach iterm [$root getITerms] {
+  $iterm disconnect
+}
+[$root_buffer findITerm A] connect $root
+set trunk [odb::dbNet_create $block clock_trunk]
+$trunk setSigType CLOCK
+[$root_buffer findITerm Y] connect $trunk
+dict for {strip tap} $taps {
+  [$tap findITerm A] connect $trunk
+}
+
+# The clock gates were kept off the taps, as the tree builder gave them
+# trees of their own that lost two of them. They and the partitions hang on
+# the trunk through buffers of their own, the trunk's long branches get
+# repeaters, and the taps, gates and partitions are then delayed to the
+# latest arrival that any of them reaches without delay.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set gate_buffers [attach_to_trunk $trunk $gate_pins $buffer_master]
+set partition_buffers [attach_to_trunk $trunk $partition_pins $buffer_master]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 150
+estimate_parasitics -placement
+set target 0.0
+foreach pin [concat $gate_pins $partition_pins] offsets [concat [lmap pin $gate_pins { string cat gate_offset }] \
+    [lmap pin $partition_pins { string cat partition_offset }]] {
+  set target [expr {max($target, [arrival $pin] + [$offsets $pin])}]
+}
+balance_taps $taps $delay_master $reports/4_cts_taps.txt $target
+set target [mean [lmap iterm [free_sinks $root] { arrival $iterm }]]
+delay_to_target $gate_pins $gate_buffers gate_offset $target $delay_master $reports/4_cts_gates.txt
+delay_to_target $partition_pins $partition_buffers partition_offset $target $delay_master \
+  $reports/4_cts_partitions.txt
 detailed_placement
 estimate_parasitics -placement
 
@@ -35,13 +260,20 @@ estimate_parasitics -placement
 # which exists only now, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $sdc_func
-unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_partition_clocks $reports/4_cts_partition_clocks.txt
 
 # timing repair
+# Setup is repaired in the functional mode alone, because with the test
+# inputs free the core reset and the scan enable form paths that no mode
+# has. Hold is repaired in that mode, and then with the test inputs free
+# and setup violations allowed, so that shift paths are covered too.
+set test_ports [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_case_analysis 0 $test_ports
 detailed_placement
 optimize_mirroring
 check_legal_placement 4_cts

@@ -4,7 +4,7 @@ load_stage 4_cts {slow fast}
 read_block_liberty {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
-unset_case_analysis [get_ports {scan_en test_mode}]
+set test_ports [get_ports {scan_en test_mode}]
 set_routing
 set_wire_rc -clock -layer M5
 set summary $reports/5_route_summary.txt
@@ -25,6 +25,14 @@ report_corner_timing $reports/5_route_global_corners.txt
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 20
+
+# With the test inputs free, the core reset and the scan enable form setup
+# paths that no mode has and that reach almost every register, so hold repair
+# would refuse them all. The shift paths are therefore repaired for hold with
+# setup violations allowed, after the functional mode is repaired.
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin 20 -allow_setup_violations
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
