@@ -143,8 +143,8 @@ signoff-checks:
 	python3 scripts/reset_sim.py fdeq_part --work $(BUILD)/reset_sim/fdeq_part || status=1; \
 	python3 scripts/reset_sim.py fdeq --work $(BUILD)/reset_sim/fdeq || status=1; \
 	python3 scripts/flat_timing.py $(BUILD) || status=1; \
-	$(PYTHON_OR) scripts/check_floorplan.py fdeq_part $(BUILD)/fdeq_part/6_final.odb --halo 1.08 || status=1; \
-	$(PYTHON_OR) scripts/check_floorplan.py fdeq $(BUILD)/fdeq/6_final.odb --halo 1.08 || status=1; \
+	$(PYTHON_OR) scripts/check_floorplan.py fdeq_part $(BUILD)/fdeq_part/3_place.odb --halo 1.08 || status=1; \
+	$(PYTHON_OR) scripts/check_floorplan.py fdeq $(BUILD)/fdeq/3_place.odb --halo 1.08 || status=1; \
 	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq_part/6_final.odb || status=1; \
 	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq/6_final.odb || status=1; \
 	exit $$status

@@ -267,12 +267,15 @@ report_partition_clocks $reports/4_cts_partition_clocks.txt
 # Setup is repaired in the functional mode alone, because with the test
 # inputs free the core reset and the scan enable form paths that no mode
 # has. Hold is repaired in that mode, and then with the test inputs free
-# and setup violations allowed, so that shift paths are covered too.
+# and setup violations allowed, so that shift paths are covered too. The
+# scan inputs' hold checks stand in every mode, and the chains cross
+# branches of the tree, so they take about 6,000 buffers, more than the
+# repair allows by default.
 set test_ports [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 50
 set_case_analysis 0 $test_ports
 detailed_placement
 optimize_mirroring

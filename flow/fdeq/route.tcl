@@ -9,33 +9,34 @@ set_routing
 set_wire_rc -clock -layer M5
 set summary $reports/5_route_summary.txt
 
-# global route
-# Without -allow_congestion an overflow stops the run here, and the
-# report shows where it lies.
-# The spines and the reset cross the die in one cycle, so the worst fifth
-# of the nets go first and take the layers of least resistance.
-global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
-  -congestion_report_file $reports/5_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_corner_timing $reports/5_route_global_corners.txt
-
-# repair with the global route's parasitics
-# The margins are the partition's, whose extracted parasitics cost up to
-# 10 ps of hold at the fast corner and 6% of slew on long nets.
+# repair
+# Repair on the global route's parasitics stopped in its incremental route
+# with a heap underflow (GRT-0183), and an incremental route around the
+# legalization crashed. The top is therefore repaired on placement
+# parasitics at M3's resistance, which the trial global routes gave its long
+# wires, legalized, and then routed globally once. The margins are the
+# partition's, whose extracted parasitics cost up to 10 ps of hold at the
+# fast corner and 6% of slew on long nets.
+set_wire_rc -signal -layer M3
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 50
 
 # With the test inputs free, the core reset and the scan enable form setup
 # paths that no mode has and that reach almost every register, so hold repair
 # would refuse them all. The shift paths are therefore repaired for hold with
 # setup violations allowed, after the functional mode is repaired.
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 20 -allow_setup_violations
+repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 50
 set_case_analysis 0 $test_ports
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+
+# global route
+# The spines and the reset cross the die in one cycle, so the worst fifth
+# of the nets go first and take the layers of least resistance.
+global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $reports/5_route_congestion.rpt -verbose
 check_legal_placement 5_route
 estimate_parasitics -global_routing
 report_corner_timing $reports/5_route_repaired_corners.txt
