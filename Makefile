@@ -156,3 +156,24 @@ images:
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl
 	IMAGE_DB=$(BUILD)/fdeq/6_final.odb IMAGE_FILE=doc/images/fdeq_routed.png IMAGE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl
+
+# late kit update: the updated kit, then the ECO on the routed partition
+ECO_KIT_FILES = $(addprefix $(BUILD)/kit_eco/,dont_use.txt dont_use.tcl setRC.tcl rcx_patterns.rules)
+
+.PHONY: eco-kit fdeq_part-eco do-fdeq_part-eco
+eco-kit:
+	python3 scripts/eco_kit.py --output $(BUILD)/kit_eco
+
+$(BUILD)/fdeq_part/inputs/eco: $(BUILD)/fdeq_part/6_final.odb eco-kit FORCE
+	$(call fingerprint,$@,$< $(ECO_KIT_FILES) $(fdeq_part_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq_part/setup.tcl flow/fdeq_part/eco.tcl)
+
+$(BUILD)/fdeq_part/7_eco.odb: $(BUILD)/fdeq_part/inputs/eco
+	$(call run_tool,fdeq_part,7_eco,$(call openroad,flow/fdeq_part/eco.tcl))
+
+# the project's own judges of the ban and of the 5% budget
+fdeq_part-eco: $(BUILD)/fdeq_part/7_eco.odb
+	$(PYTHON_OR) scripts/cell_report.py --eco $< --banned-list $(BUILD)/kit_eco/banned_cells.txt
+	$(PYTHON_OR) scripts/eco_changes.py $(BUILD)/fdeq_part/6_final.odb $<
+
+do-fdeq_part-eco: eco-kit
+	$(call run_tool,fdeq_part,7_eco,$(call openroad,flow/fdeq_part/eco.tcl))
