@@ -109,3 +109,23 @@ overflow, DRC the detailed router's count.
      -
      - 3,629
      - top_place_2.rst
+   * - eco-part-1
+     - fdeq_part
+     - ECO on the updated kit, GDS, sign-off run
+     - 5.0
+     - 0
+     - 16.0
+     - 0
+     - 0
+     - 4,041
+     - eco_part_1.rst
+   * - top-route-1
+     - fdeq
+     - clock tree, detailed route (3 markers, database not kept)
+     - -13.0 (tree), -47.5 (global route)
+     - -13.0 (tree)
+     - 8.4 (tree)
+     - 0
+     - 3
+     - 4,241 (tree)
+     - top_route_1.rst

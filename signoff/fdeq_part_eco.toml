@@ -84,7 +84,7 @@ reason = "the ports keep the partition's interface the same in every build"
 [frozen]
 start = "$build/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["_*_", "place*", "scan_en_buffer*"]
+except = ["_*_", "place*"]
 reason = "replaced and resized cells are legalized next to their old places"
 
 # at most 5% of the partition's cells changed, counted against the cells
