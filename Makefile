@@ -132,6 +132,10 @@ signoff: fdeq_part-final fdeq-final
 	@status=0; \
 	signoff run signoff/fdeq_part.toml --record --out $(SIGNOFF_OUT)/fdeq_part || status=1; \
 	signoff run signoff/fdeq.toml --record --out $(SIGNOFF_OUT)/fdeq || status=1; \
+	$(MAKE) --no-print-directory fdeq_part-eco || status=1; \
+	signoff run signoff/fdeq_part_eco.toml --record --out $(SIGNOFF_OUT)/fdeq_part_eco || status=1; \
+	$(MAKE) --no-print-directory fdeq-eco || status=1; \
+	signoff run signoff/fdeq_eco.toml --record --out $(SIGNOFF_OUT)/fdeq_eco || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
@@ -177,3 +181,18 @@ fdeq_part-eco: $(BUILD)/fdeq_part/7_eco.odb
 
 do-fdeq_part-eco: eco-kit
 	$(call run_tool,fdeq_part,7_eco,$(call openroad,flow/fdeq_part/eco.tcl))
+
+# the top's ECO, on the partitions' ECO views and layouts
+$(BUILD)/fdeq/inputs/eco: $(BUILD)/fdeq/6_final.odb $(BUILD)/fdeq_part/7_eco.odb $(fdeq_part_eco_view_files) eco-kit FORCE
+	$(call fingerprint,$@,$< $(BUILD)/fdeq_part/7_eco.gds $(fdeq_part_eco_view_files) $(ECO_KIT_FILES) $(fdeq_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq/setup.tcl flow/fdeq/eco.tcl)
+
+$(BUILD)/fdeq/7_eco.odb: $(BUILD)/fdeq/inputs/eco
+	$(call run_tool,fdeq,7_eco,$(call openroad,flow/fdeq/eco.tcl))
+
+.PHONY: fdeq-eco do-fdeq-eco
+fdeq-eco: $(BUILD)/fdeq/7_eco.odb
+	$(PYTHON_OR) scripts/cell_report.py --eco $< --banned-list $(BUILD)/kit_eco/banned_cells.txt
+	$(PYTHON_OR) scripts/eco_changes.py $(BUILD)/fdeq/6_final.odb $<
+
+do-fdeq-eco: eco-kit
+	$(call run_tool,fdeq,7_eco,$(call openroad,flow/fdeq/eco.tcl))

@@ -67,9 +67,11 @@ foreach corner {slow fast} {
 estimate_nets [touched_nets $pins]
 
 # repair
-# Setup is repaired with 20 ps of margin, as the changed nets are only
-# estimated and every net is routed again.
-repair_design
+# Setup is repaired with 20 ps of margin, and slew and capacitance with
+# 20%, as the changed nets are only estimated and every net is routed
+# again. Without the slew margin, 29 operand pins of the multipliers
+# came out of routing up to 3.4% over the limit.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 
