@@ -5,7 +5,9 @@ SHELL := bash
 THREADS ?= 4
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 # levels and their sources
 LEVELS := fdeq_part
