@@ -17,16 +17,16 @@ fdeq_part,wire_length_um,169245
 fdeq_part_eco,bench_frame_cycles,64
 fdeq_part_eco,bench_out_latency_cycles,10
 fdeq_part_eco,bench_tap_latency_cycles,66
-fdeq_part_eco,cell_area_um2,4040.98
+fdeq_part_eco,cell_area_um2,4044.05
 fdeq_part_eco,core_area_um2,9218.29
 fdeq_part_eco,die_area_um2,9637.73
-fdeq_part_eco,eco_changed_pct,2.08734
+fdeq_part_eco,eco_changed_pct,2.15147
 fdeq_part_eco,excepted_endpoints,0
 fdeq_part_eco,exceptions,4
-fdeq_part_eco,hold_slack_ns,0.016025
+fdeq_part_eco,hold_slack_ns,0.014693
 fdeq_part_eco,period_ns,0.95
-fdeq_part_eco,power_mw,6.45671
-fdeq_part_eco,setup_slack_ns,0.005038
+fdeq_part_eco,power_mw,6.45813
+fdeq_part_eco,setup_slack_ns,0.006622
 fdeq_part_eco,synth_cells,27643
 fdeq_part_eco,timed_endpoints,11618
-fdeq_part_eco,wire_length_um,169625
+fdeq_part_eco,wire_length_um,169633
