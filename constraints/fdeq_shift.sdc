@@ -7,6 +7,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan shift, with the resets taken from the pins past their synchronizers
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# The tester holds both resets released while it shifts. With the
+# synchronizers bypassed, a reset edge would otherwise count as data into
+# the other clock's synchronizers and as a removal check at the ports'
+# budgets.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -19,7 +25,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# ports of the clk domain, resets included because the synchronizers are bypassed
+# ports of the clk domain
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 18} {incr bit} {

@@ -130,6 +130,17 @@ report_path_summary $reports/7_eco_start_paths.txt 30
 set places [instance_places]
 set pins [net_pins]
 
+# hold buffers on failing setup paths
+# Hold repair before routing left chains of up to ten buffers on input
+# paths that now have over 100 ps of hold slack at the fast corner and
+# miss setup at the slow one. Buffers are removed where the hold margin
+# allows, on the extracted layout and before the wires are taken off, as
+# the incremental router cannot follow a removal (GRT-0703).
+set trimmed [hold_buffers_to_trim 20 15 $reports/7_eco_trimmed.txt]
+if {[llength $trimmed]} {
+  remove_buffers {*}$trimmed
+}
+
 # ECO round
 destroy_signal_wires
 remove_fillers
@@ -147,17 +158,6 @@ if {[dict size $left]} {
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco_start.spef
-}
-estimate_nets [touched_nets $pins]
-
-# hold buffers on failing setup paths
-# Hold repair before routing left chains of up to ten buffers on input
-# paths that now have over 100 ps of hold slack at the fast corner and
-# miss setup at the slow one. Buffers are removed where the hold margin
-# allows, before any other repair.
-set trimmed [hold_buffers_to_trim 20 15 $reports/7_eco_trimmed.txt]
-if {[llength $trimmed]} {
-  remove_buffers {*}$trimmed
 }
 estimate_nets [touched_nets $pins]
 
