@@ -332,9 +332,12 @@ else:
          "0 or more" if args.level == "fdeq_part" else "more than 0", listed or args.level == "fdeq_part")
 
 
+# The wrappers' stages are single registers, so an indexed register of the
+# same name (a pipeline stage) is not one.
 def is_sync(inst):
     name = inst.getName().replace("\\", "")
-    return name in listed or any(stage in name for stage in SYNC_NAMES)
+    last = name.rsplit(".", 1)[-1]
+    return name in listed or (last.startswith(SYNC_NAMES) and "[" not in last)
 
 
 chains = [walk(index) for index in range(plan["chains"])]

@@ -46,6 +46,8 @@ elif fault == "chain_clock":
     flops[10].findITerm("CLK").connect(block.findNet("tap_valid"))
 elif fault == "chain_sync":
     flops[20].rename("u_sync.stage_first_copy")
+elif fault == "chain_stage":
+    flops[20].rename("u_pipe.stage_first[4]_reg")
 elif fault == "chain_break":
     flops[30].findITerm("SI").disconnect()
 elif fault == "unstitched":

@@ -42,7 +42,7 @@ printf 'u_apb_reset.stage_first\nu_spine.chain17_reg_7\n' >$work/top_bad_syncs.t
 printf 'set top_routing_layer M6\n' >$work/part_setup.tcl
 printf 'set top_routing_layer M5\n' >$work/part_bad_setup.tcl
 printf 'set top_routing_layer M7\n' >$work/top_setup.tcl
-for fault in pin_west macro_r0 halo chain_clock chain_sync chain_break unstitched utilization layer slvt banned \
+for fault in pin_west macro_r0 halo chain_clock chain_sync chain_stage chain_break unstitched utilization layer slvt banned \
   moved resized; do
   $odb_python $scripts/tests/damage.py $work/fdeq_part.odb $work/part_$fault.odb $fault >/dev/null || exit 1
 done
@@ -64,6 +64,7 @@ expect 1 "FAIL least clearance between a macro and a row or cell: 1.000 um" $flo
 expect 0 "PASS least clearance between a macro and a row or cell: 1.000 um" $floorplan fdeq_part $work/part_halo.odb --no-chains --flow-setup $work/part_setup.tcl --sync-list $work/part_syncs.txt
 expect 1 "clocks clk tap_valid" $floorplan $part fdeq_part $work/part_chain_clock.odb
 expect 1 "synchronizer stages 1" $floorplan $part fdeq_part $work/part_chain_sync.odb
+expect 0 "PASS check_floorplan fdeq_part" $floorplan $part fdeq_part $work/part_chain_stage.odb
 expect 1 "ends before scan_out" $floorplan $part fdeq_part $work/part_chain_break.odb
 expect 1 "FAIL chain 1: not stitched" $floorplan $part fdeq_part $work/part_unstitched.odb
 expect 0 "PASS chain 1: not stitched (limit stitched, waived at this stage)" $floorplan $part fdeq_part $work/part_unstitched.odb --no-chains
