@@ -1,4 +1,20 @@
 name,figure,value
+fdeq,bench_frame_cycles,64
+fdeq,bench_out_latency_cycles,10
+fdeq,bench_tap_latency_cycles,66
+fdeq,cell_area_um2,4344.15
+fdeq,core_area_um2,152011
+fdeq,die_area_um2,152768
+fdeq,excepted_endpoints,330
+fdeq,exceptions,14
+fdeq,hold_slack_ns,-0.071503
+fdeq,max_delays_ns,10.95
+fdeq,period_ns,0.95
+fdeq,power_mw,60.2628
+fdeq,setup_slack_ns,-2.04348
+fdeq,synth_cells,15741
+fdeq,timed_endpoints,17757
+fdeq,wire_length_um,562423
 fdeq_part,bench_frame_cycles,64
 fdeq_part,bench_out_latency_cycles,10
 fdeq_part,bench_tap_latency_cycles,66
