@@ -8,15 +8,16 @@ taps by decision-directed block LMS on error spectra returned by the slicer. It 
 as a top level (`fdeq`) holding eight hardened partitions (`fdeq_part`) and 48 two-port register
 files.
 
-![fdeq placed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it](doc/images/fdeq_place.png)
+<img src="doc/images/fdeq_routed.png" width="600" alt="fdeq routed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it, strips and channels between them">
 
-**Status: not signed off.** The partition `fdeq_part` is signed off: `signoff run
-signoff/fdeq_part.toml` gives SIGNOFF PASS on its routed, filled database and GDS (28 checks,
-run part-route-3, figures recorded in runs/signoff.csv). The top `fdeq` has its clock tree (two levels, strip
-means within 15 ps) and reached detailed routing with 3 markers left, but has no kept routed
-database and no sign-off run yet (top-route-1; a second route run keeps the database). The
-kit-update ECO of the partition passes 27 sign-off checks on the updated kit and fails slew on 29
-pins; the top's ECO is not written. RTL freeze has not been declared.
+**Status: not signed off.** The partition `fdeq_part` is signed off on the original kit
+(`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, 28 checks, run part-route-3) and, after the
+late kit update, its ECO database is signed off on the updated kit
+(`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, run eco-part-2). The top `fdeq`
+is routed, filled and streamed to GDS; its first full sign-off run (top-route-2) passes 23 checks
+and fails slack, slew, port skew and clock slew, IR drop (1.61%), one undriven net and 3 routing
+markers, each listed in `signoff/pending`. The top's ECO on the updated kit is written and its
+first run is not yet judged. The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
 
@@ -24,10 +25,12 @@ pins; the top's ECO is not written. RTL freeze has not been declared.
 
 Function figures come from `signoff run signoff/fdeq.toml --only lock,design,bench,mutants,coverage`
 on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partition figures are the
-sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since commit 880b19e). Top figures
-name their run (flow's own timer, commit c6bd001's flow); runs/README.rst has the table and a record of each. Figures that rest on the
-register files' typical-only Liberty (with a 10% derate) or on the partition's abstract are
-estimates.
+sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
+commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
+for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
+from run top-route-2 (route stage of commit 83e7cf6) unless the flow's timer is named.
+runs/README.rst has the table of runs and a record of each. Figures that rest on the register
+files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,13 +47,17 @@ estimates.
 | clock skew and latency, partition | | 33 ps, 279 ps at SS | part-route-3 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
-| top's own cells | about 14,000 | 15,609 synthesized (lanes kept apart) | top-place-3 |
-| setup at SS after the clock tree, top (flow's timer) | 0 at 950 ps | -13.0 ps (one reset path), -47.5 ps at the global route | top-route-1 |
-| hold at FF after the clock tree, top (flow's timer) | 0 | +8.4 ps | top-route-1 |
-| clock, top: strip means, partitions with insertion | 5% of the period (47.5 ps) at port registers | 539 to 554 ps; 528 to 611 ps | top-route-1 |
-| routing violations, top | 0 | 3 after detailed route | top-route-1 |
-| ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | 27 checks pass; slew fails on 29 pins (330.8 ps against 320); 1.72% changed, no banned cell; setup +5.0 ps, hold +16.0 ps | eco-part-1 |
-| SLVT share of cells | 35% | 9.1% partition | part-route-3 (`scripts/cell_report.py`) |
+| top's own cells | about 14,000 | 15,609 synthesized (lanes kept apart), 30,583 routed (fill excluded) | top-place-3, top-route-2 |
+| full sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical, clocks, structure, ir and routing miss | top-route-2 |
+| setup at SS, top | 0 at 950 ps | -102.9 ps (228 endpoints) | top-route-2 |
+| hold, top | 0 | -24.0 ps at SS (5 scan inputs) | top-route-2 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 67.0 ps at SS, 108 of 851 over | top-route-2 |
+| slew, top | 320 ps (60 ps on clocks) | 1.245 ns on 155 pins; clock 88.3 ps at TT | top-route-2 |
+| static IR drop, top | 1.5% | 1.61% | top-route-2 |
+| power, top with partitions, workload | | 60.3 mW | top-route-2 |
+| routing violations, top | 0 | 3 | top-route-2 |
+| ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
+| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.6% top | part-route-3, eco-part-2, top-route-2 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
 
@@ -58,18 +65,28 @@ estimates.
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top: a routed database, its final stage and GDS, views and the full `signoff run` are open
-  (top-route-1 ended with 3 routing markers and kept no database). After the clock tree one reset
-  path misses setup by 13 ps, and the repaired global route by 47.5 ps.
-- The partition's ECO leaves 29 pins over the slew limit at SS, which the ECO's post-route repair
-  must resize; the top's ECO stage is not written.
+- The top misses sign-off in run top-route-2 (runs/top_route_2.rst). Hold repair before routing
+  left chains of up to ten buffers on the error-spectrum inputs, and the route stage repaired slew
+  and setup on placement estimates that fall far short of the routed wires into the spine
+  registers. The gated spine_out branches of the clock tree arrive up to 67 ps from the mean once
+  routed, the clock delay buffers in the south strip raise the drop to 1.61%, and the clock stage's
+  trunk repair leaves a dead chain of repeaters. The 3 routing markers return at every thread count.
+- The top's ECO on the updated kit trims the surplus hold buffers, repairs on the extracted
+  layout and routes the markers' nets once more; its first run is not yet judged. The ECO keeps the
+  clock tree, so the port skew and clock slew need a tree change first.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
-  physical plan keeps for the kit update; the ECO recovered it with 5 flavour swaps.
-- Project checks that have not yet run on final databases of both levels: the scan shift through the
-  top's chains, flat timing across the hierarchy, and the floorplan and cell reports on the top's
-  final database (`make signoff-checks`). The partition's chains shift correctly in the scan-shift
-  simulation, and the four-state reset simulation finds no unknown control output on either level.
-- `make signoff` has not yet been run from a clean checkout.
+  physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
+- Flat timing across the hierarchy has not run on the final databases. The scan shift and the
+  four-state reset simulation pass on the partition's final netlist, and the reset simulation on
+  the top.
+- `make signoff` now covers both ECOs. From a clean checkout (commit f11ff5a, 8 threads) it rebuilt
+  the partition identical to part-route-3 and was stopped at the top's route to free the machine
+  for the top's ECO; it has not run to its end.
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit 971e2ea. A later RTL change needs a reason from a
+report, a review or a failing test, and goes into the commit message that makes it.
 
 ## Building and testing
 
@@ -85,10 +102,14 @@ matching nothing, illegal macros, unconnected supplies), the floorplan and scan 
 (`scripts/check_floorplan.py`), and `signoff run --early` on both levels. It takes about 18 minutes.
 
 Flow stages are make targets per level (`make fdeq_part-final`, `make fdeq-final`, `make help`).
-`make signoff` builds both levels to GDS, runs `signoff run --record` on each and then the project's
-own checks (`make signoff-checks`: scan shift through every chain, the four-state reset simulation,
-flat timing across the hierarchy, floorplan and cell reports). `build/` holds every result and is
-not committed.
+`make signoff` builds both levels to GDS, runs `signoff run --record` on each, then the late
+kit update: the kit builder (`make eco-kit`), the partition's ECO (`make fdeq_part-eco`), its views
+and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
+(`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
+(`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
+timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
+count (`THREADS`, 8 for the recorded runs of the partition). It runs for hours. `build/` holds every
+result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
 sign-off), Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform
