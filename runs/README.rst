@@ -129,3 +129,23 @@ overflow, DRC the detailed router's count.
      - 3
      - 4,241 (tree)
      - top_route_1.rst
+   * - eco-part-2
+     - fdeq_part
+     - ECO on the updated kit, GDS, SIGNOFF PASS
+     - 6.6
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 4,044
+     - eco_part_2.rst
+   * - top-route-2
+     - fdeq
+     - detailed route (3 markers), final, GDS, sign-off run
+     - -90.8 (extracted)
+     - -4,311
+     - 2.6 (FF), -24.0 (SS)
+     - 0
+     - 3
+     - 4,590
+     - top_route_2.rst
