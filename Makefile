@@ -22,6 +22,7 @@ STAGES := \
   place:3_place:place:2_floorplan.odb \
   cts:4_cts:clock:3_place.odb \
   route:5_route:route:4_cts.odb \
+  repair:5_1_repair:repair:5_route.odb \
   final:6_final:final:5_route.odb
 
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
@@ -75,7 +76,7 @@ endef
 # $(1) level, $(2) stage, $(3) database, $(4) script, $(5) database before
 define stage_rules
 $(BUILD)/$(1)/inputs/$(2): $(5) FORCE
-	$$(call fingerprint,$$@,$(5) $$(wildcard $(BUILD)/$(1)/1_synth_scan_exclude.txt) $$($(1)_SDC) $$($(1)_INPUTS) $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/$(4).tcl)
+	$$(call fingerprint,$$@,$(5) $$(wildcard $(BUILD)/$(1)/1_synth_scan_exclude.txt) $$($(1)_SDC) $$($(1)_INPUTS) $$($(1)_$(2)_INPUTS) $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/$(4).tcl)
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/inputs/$(2)
 	$$(call run_tool,$(1),$(3),$$(call openroad,flow/$(1)/$(4).tcl))
@@ -86,8 +87,9 @@ do-$(1)-$(2):
 	$$(call run_tool,$(1),$(3),$$(call openroad,flow/$(1)/$(4).tcl))
 endef
 
-# a stage is defined once its script exists
-stage_if_scripted = $(if $(wildcard flow/$(1)/$(word 3,$(2)).tcl),$(call stage_rules,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(BUILD)/$(1)/$(word 4,$(2))))
+# a stage is defined once its script exists; LEVEL_STAGE_SOURCE names
+# another database before it
+stage_if_scripted = $(if $(wildcard flow/$(1)/$(word 3,$(2)).tcl),$(call stage_rules,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(BUILD)/$(1)/$(or $($(1)_$(word 1,$(2))_SOURCE),$(word 4,$(2)))))
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_if_scripted,$(level),$(subst :, ,$(stage))))))
@@ -186,7 +188,7 @@ do-fdeq_part-eco: eco-kit
 
 # the top's ECO, on the partitions' ECO views and layouts
 $(BUILD)/fdeq/inputs/eco: $(BUILD)/fdeq/6_final.odb $(BUILD)/fdeq_part/7_eco.odb $(fdeq_part_eco_view_files) eco-kit FORCE
-	$(call fingerprint,$@,$< $(BUILD)/fdeq_part/7_eco.gds $(fdeq_part_eco_view_files) $(ECO_KIT_FILES) $(fdeq_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq/setup.tcl flow/fdeq/eco.tcl)
+	$(call fingerprint,$@,$< $(BUILD)/fdeq_part/7_eco.gds $(fdeq_part_eco_view_files) $(ECO_KIT_FILES) $(fdeq_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq/post_route.tcl flow/fdeq/setup.tcl flow/fdeq/eco.tcl)
 
 $(BUILD)/fdeq/7_eco.odb: $(BUILD)/fdeq/inputs/eco
 	$(call run_tool,fdeq,7_eco,$(call openroad,flow/fdeq/eco.tcl))

@@ -2,6 +2,11 @@ LEVELS += fdeq
 fdeq_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 fdeq_SDC = constraints/fdeq_func.sdc constraints/fdeq_shift.sdc
 
+# a repair round on the routed database between the route and final stages
+fdeq_final_SOURCE = 5_1_repair.odb
+fdeq_repair_INPUTS = flow/fdeq/post_route.tcl
+fdeq_eco_INPUTS = flow/fdeq/post_route.tcl
+
 # partition views, from its final database, and after the kit update
 # from its ECO database
 fdeq_part_views = $(BUILD)/fdeq_part/abstract

@@ -50,10 +50,21 @@ levels, goals. The flow's timer had read -90.8 ps of setup after extraction, aga
 the repaired global route; the final stage's own report frees the test inputs and is not a
 functional figure.
 
-The project's checks on these databases: the scan shift passed through every chain of the
-partition (2 x 1,244 flip-flops), the four-state reset simulation of the top found no unknown
-control output, the floorplan check of the top passed once its synchronizer test stopped taking
-the energy pipeline's indexed ``stage_first`` registers for synchronizer stages, and the cell report
-counted 2.6% SLVT at the top. The scan-shift simulation of the top (all 19 chains traced, 3,596
-flip-flops of the top on them) and the flat timing were stopped before they ended, to leave
-memory to the top's ECO; neither has a result.
+The project's checks on these databases: the scan shift passed through every chain of both levels
+(the partition's 2 x 1,244 flip-flops, and the top's 19 chains with 3,596 flip-flops of its own,
+sixteen of them through the partitions' chains; 3,582 cycles in Verilator), the four-state reset
+simulation of the top found no unknown control output, the floorplan check of the top passed once
+its synchronizer test stopped taking the energy pipeline's indexed ``stage_first`` registers for
+synchronizer stages, and the cell report counted 2.6% SLVT at the top. Flat timing across the
+hierarchy (``scripts/flat_timing.py``, both netlists with each instance's parasitics, shift
+constraints of commit 31ba5ea) failed 2 of 12 items:
+
+.. code-block:: text
+
+   FAIL func slow setup: worst slack -113.6 ps, tns -9227.0 ps, 264 failing endpoints
+   FAIL func slow hold: worst slack -24.0 ps, tns -87.5 ps, 5 failing endpoints
+   PASS func fast hold: worst slack +2.6 ps
+   PASS shift slow hold: worst slack +10.9 ps
+   PASS shift fast hold: worst slack +9.3 ps
+
+Flat setup is 10.7 ps worse than the top's own on the partitions' views.

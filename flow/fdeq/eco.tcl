@@ -1,97 +1,10 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
+source flow/fdeq/post_route.tcl
 
 # the partitions after their own ECO
 proc block_views {block} {
   return [file join [file dirname $::env(BUILD_DIR)] $block abstract_eco]
-}
-
-# Hold buffers on paths that fail setup, most delay first, each while the
-# endpoint's hold slack less the fast-corner delays removed so far stays
-# above the margin. Only buffers named hold* that drive one load are taken.
-proc hold_buffers_to_trim {setup_margin hold_margin file} {
-  # The path ends are read out first, as any timing query after
-  # find_timing_paths frees them.
-  set ends {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $setup_margin -sort_by_slack] {
-    set path [$end path]
-    set stages {}
-    set previous ""
-    foreach pin [lreverse [$path pins]] {
-      if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
-        lappend stages [list [get_full_name $pin] [get_full_name $previous]]
-      }
-      set previous $pin
-    }
-    lappend ends [list [get_full_name [$path pin]] [sta::time_sta_ui [$end slack]] $stages]
-  }
-
-  set handle [open $file w]
-  puts $handle [format "%-48s %9s %9s  %s" endpoint "setup ps" "hold ps" "buffers removed"]
-  set block [ord::get_db_block]
-  set chosen {}
-  foreach entry $ends {
-    lassign $entry end_name setup stages
-    set hold [get_property [get_pins $end_name] slack_min]
-    if {![string is double -strict $hold]} {
-      continue
-    }
-    set candidates {}
-    foreach stage $stages {
-      lassign $stage driver input
-      set inst_name [get_name [get_cells -of_objects [get_pins $driver]]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || ![string match hold* $inst_name] || ![string match BUF* [[$inst getMaster] getName]]
-          || [dict exists $chosen $inst_name]} {
-        continue
-      }
-      if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
-        continue
-      }
-      set slow [expr {[worst_arrival [get_pins $driver]] - [worst_arrival [get_pins $input]]}]
-      set fast [expr {[earliest_arrival [get_pins $driver]] - [earliest_arrival [get_pins $input]]}]
-      lappend candidates [list $inst_name $slow $fast]
-    }
-    set removed {}
-    set start_setup $setup
-    set start_hold $hold
-    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-      lassign $candidate name slow fast
-      if {$setup >= $setup_margin || $hold - $fast < $hold_margin} {
-        continue
-      }
-      set setup [expr {$setup + $slow}]
-      set hold [expr {$hold - $fast}]
-      dict set chosen $name 1
-      lappend removed $name
-    }
-    if {[llength $removed]} {
-      puts $handle [format "%-48s %9.1f %9.1f  %s" $end_name $start_setup $start_hold $removed]
-    }
-  }
-  close $handle
-  return [dict keys $chosen]
-}
-
-proc earliest_arrival {pin} {
-  return [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-}
-
-# nets named by the router's markers
-proc marker_nets {file} {
-  set handle [open $file]
-  set names {}
-  foreach line [split [read $handle] "\n"] {
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      set name [string range $source 4 end]
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $handle
-  return $names
 }
 
 # routed database and updated kit
@@ -143,6 +56,7 @@ if {[llength $trimmed]} {
 
 # ECO round
 destroy_signal_wires
+set dead [remove_dead_buffers]
 remove_fillers
 global_route -start_incremental
 
@@ -191,20 +105,8 @@ detailed_route -output_drc $violations_file \
 set violations [congestion_markers $violations_file]
 
 # the markers' nets, routed once more from new guides
-set rerouted [marker_nets $violations_file]
-if {[llength $rerouted]} {
-  global_route -start_incremental
-  foreach name $rerouted {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $violations_file \
-    -save_guide_updates -droute_end_iter 30 -verbose 1
-  set violations [congestion_markers $violations_file]
-}
+set rerouted [route_marker_nets $violations_file]
+set violations [congestion_markers $violations_file]
 if {$violations} {
   utl::warn FLW 66 "$violations routing violations remain, see $violations_file"
 }
@@ -263,6 +165,7 @@ dict for {kind count} $changes {
   add_to_summary $summary "instances $kind" $count ""
 }
 add_to_summary $summary "instances changed" [format %.2f $share] "% (limit 5%)"
+add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
 add_to_summary $summary "nets changed" $touched ""
