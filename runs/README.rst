@@ -149,3 +149,13 @@ overflow, DRC the detailed router's count.
      - 3
      - 4,590
      - top_route_2.rst
+   * - eco-top-1
+     - fdeq
+     - ECO on the updated kit, GDS, sign-off run
+     - -23.2
+     - -274
+     - 7.7
+     - 0
+     - 1
+     - 4,611
+     - eco_top_1.rst

@@ -78,14 +78,16 @@ from = ["presetn"]
 to = ["u_apb_reset.stage_first_reg", "u_apb_reset.stage_last_reg"]
 reason = "asserted asynchronously, released through the APB reset synchronizer"
 
-# The ECO may move only the cells that it replaced or resized and the
-# buffers that repair added. The partitions, the clock tree and every
-# other cell keep their places.
+# The ECO removes surplus hold buffers (hold*) and the repair buffers
+# that its own repair replaces (rebuffer*), replaces or resizes
+# synthesized cells (_N_) in place, and legalizes the repeaters that it
+# resizes (wire*) next to their old places. The partitions, the clock tree and
+# every other cell keep their places.
 [frozen]
 start = "build/fdeq/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["_*_", "place*"]
-reason = "replaced and resized cells are legalized next to their old places"
+except = ["_*_", "hold*", "rebuffer*", "wire*"]
+reason = "surplus hold buffers are removed on paths that miss setup, and replaced cells keep their places"
 
 # at most 5% of the top's own cells changed, counted against the cells of
 # the start
