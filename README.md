@@ -14,10 +14,12 @@ files.
 (`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, 28 checks, run part-route-3) and, after the
 late kit update, its ECO database is signed off on the updated kit
 (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, run eco-part-2). The top `fdeq`
-is routed, filled and streamed to GDS; its first full sign-off run (top-route-2) passes 23 checks
-and fails slack, slew, port skew and clock slew, IR drop (1.61%), one undriven net and 3 routing
-markers, each listed in `signoff/pending`. The top's ECO on the updated kit is written and its
-first run is not yet judged. The RTL is frozen at commit 971e2ea.
+is routed, filled and streamed to GDS at both kits. Its sign-off on the original kit fails
+(top-route-2: 23 checks pass) and its ECO database on the updated kit is SIGNOFF OPEN (eco-top-1:
+24 checks pass, setup -23.2 ps, slew on the partitions' tap-read wires, port skew and clock slew,
+IR drop 1.65%, one undriven net and one routing marker open, each listed in `signoff/pending`).
+A repair stage on the routed top (`5_1_repair`) has been written after these runs and has not
+been judged. The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
 
@@ -57,6 +59,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | power, top with partitions, workload | | 60.3 mW | top-route-2 |
 | routing violations, top | 0 | 3 | top-route-2 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
+| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 24 checks pass; setup -23.2 ps (18 endpoints), hold met, slew 1.216 ns on 76 pins, port skew 70.2 ps, clock slew 99.5 ps at TT, IR 1.65%, 1 marker; 2.54% changed (command's count), no banned cell | eco-top-1 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.6% top | part-route-3, eco-part-2, top-route-2 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
@@ -71,14 +74,23 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   registers. The gated spine_out branches of the clock tree arrive up to 67 ps from the mean once
   routed, the clock delay buffers in the south strip raise the drop to 1.61%, and the clock stage's
   trunk repair leaves a dead chain of repeaters. The 3 routing markers return at every thread count.
-- The top's ECO on the updated kit trims the surplus hold buffers, repairs on the extracted
-  layout and routes the markers' nets once more; its first run is not yet judged. The ECO keeps the
-  clock tree, so the port skew and clock slew need a tree change first.
+- The top's ECO on the updated kit (eco-top-1, runs/eco_top_1.rst) trims the surplus hold buffers,
+  repairs on the extracted layout and routes the markers' nets once more, which took setup from
+  -102.9 to -23.2 ps and met hold. Slew stays open because the router takes each partition's
+  tap-read wires around the partition through the channels and the middle strip (about 400 um for
+  registers 77 um from their pins): the 16 um south strip has no room left, and the registers sit
+  at the west channel. The next step is a floorplan and placement change there (registers under
+  their pins, a taller south strip), and a clock tree that holds the spine_out branches to the
+  mean, which the ECO keeps as it is. The clock leaf into u_part_1's obstruction returns at every
+  route.
+- The repair stage on the routed top (`flow/fdeq/repair.tcl`) applies the ECO's round on the
+  original kit and removes the dead repeaters; its first run was still routing at this landing.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Flat timing across the hierarchy has not run on the final databases. The scan shift and the
-  four-state reset simulation pass on the partition's final netlist, and the reset simulation on
-  the top.
+- Project checks on the final databases of top-route-2: the scan shift passes through every chain of
+  both levels, the reset simulation and the floorplan check pass, and flat timing misses setup by
+  113.6 ps and hold by 24.0 ps at SS in the functional mode (runs/top_route_2.rst). They have not run
+  on the ECO databases.
 - `make signoff` now covers both ECOs. From a clean checkout (commit f11ff5a, 8 threads) it rebuilt
   the partition identical to part-route-3 and was stopped at the top's route to free the machine
   for the top's ECO; it has not run to its end.
