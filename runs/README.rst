@@ -159,3 +159,13 @@ overflow, DRC the detailed router's count.
      - 1
      - 4,611
      - eco_top_1.rst
+   * - top-repair-1
+     - fdeq
+     - repair round on the routed database, final, GDS, sign-off run
+     - -72.0
+     - -249
+     - 4.8
+     - 0
+     - 1
+     - 4,589
+     - top_repair_1.rst

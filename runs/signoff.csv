@@ -2,19 +2,19 @@ name,figure,value
 fdeq,bench_frame_cycles,64
 fdeq,bench_out_latency_cycles,10
 fdeq,bench_tap_latency_cycles,66
-fdeq,cell_area_um2,4344.15
+fdeq,cell_area_um2,4343.12
 fdeq,core_area_um2,152011
 fdeq,die_area_um2,152768
-fdeq,excepted_endpoints,330
-fdeq,exceptions,14
-fdeq,hold_slack_ns,-0.071503
+fdeq,excepted_endpoints,328
+fdeq,exceptions,15
+fdeq,hold_slack_ns,0.004822
 fdeq,max_delays_ns,10.95
 fdeq,period_ns,0.95
-fdeq,power_mw,60.2628
-fdeq,setup_slack_ns,-2.04348
+fdeq,power_mw,60.2583
+fdeq,setup_slack_ns,-0.071986
 fdeq,synth_cells,15741
-fdeq,timed_endpoints,17757
-fdeq,wire_length_um,562423
+fdeq,timed_endpoints,17743
+fdeq,wire_length_um,555680
 fdeq_eco,bench_frame_cycles,64
 fdeq_eco,bench_out_latency_cycles,10
 fdeq_eco,bench_tap_latency_cycles,66

@@ -14,12 +14,12 @@ files.
 (`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, 28 checks, run part-route-3) and, after the
 late kit update, its ECO database is signed off on the updated kit
 (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, run eco-part-2). The top `fdeq`
-is routed, filled and streamed to GDS at both kits. Its sign-off on the original kit fails
-(top-route-2: 23 checks pass) and its ECO database on the updated kit is SIGNOFF OPEN (eco-top-1:
-24 checks pass, setup -23.2 ps, slew on the partitions' tap-read wires, port skew and clock slew,
-IR drop 1.65%, one undriven net and one routing marker open, each listed in `signoff/pending`).
-A repair stage on the routed top (`5_1_repair`) has been written after these runs and has not
-been judged. The RTL is frozen at commit 971e2ea.
+is routed, filled and streamed to GDS at both kits. On the original kit, after a repair round on
+its routed database (run top-repair-1), 25 of its sign-off checks pass and setup (-72.0 ps on 7
+endpoints), slew on the partitions' tap-read wires, port skew and clock slew, IR drop (1.62%) and
+one routing marker stay open. Its ECO database on the updated kit is SIGNOFF OPEN (eco-top-1: 24
+checks pass, setup -23.2 ps, the same kinds of misses). Each miss is listed in `signoff/pending`.
+The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
 
@@ -50,14 +50,14 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
 | top's own cells | about 14,000 | 15,609 synthesized (lanes kept apart), 30,583 routed (fill excluded) | top-place-3, top-route-2 |
-| full sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical, clocks, structure, ir and routing miss | top-route-2 |
-| setup at SS, top | 0 at 950 ps | -102.9 ps (228 endpoints) | top-route-2 |
-| hold, top | 0 | -24.0 ps at SS (5 scan inputs) | top-route-2 |
-| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 67.0 ps at SS, 108 of 851 over | top-route-2 |
-| slew, top | 320 ps (60 ps on clocks) | 1.245 ns on 155 pins; clock 88.3 ps at TT | top-route-2 |
-| static IR drop, top | 1.5% | 1.61% | top-route-2 |
+| full sign-off, top | SIGNOFF PASS | FAIL: 25 checks pass; slack, electrical, clocks, ir and routing open | top-repair-1 |
+| setup at SS, top | 0 at 950 ps | -72.0 ps (7 endpoints); -102.9 ps (228) before the repair round | top-repair-1, top-route-2 |
+| hold, top | 0 | met; -24.0 ps at SS before the repair round | top-repair-1, top-route-2 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 71.3 ps at SS, 120 of 851 over | top-repair-1 |
+| slew, top | 320 ps (60 ps on clocks) | 1.284 ns on 75 pins; clock 89.5 ps at TT | top-repair-1 |
+| static IR drop, top | 1.5% | 1.62% | top-repair-1 |
 | power, top with partitions, workload | | 60.3 mW | top-route-2 |
-| routing violations, top | 0 | 3 | top-route-2 |
+| routing violations, top | 0 | 1 (3 before the repair round) | top-repair-1 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 24 checks pass; setup -23.2 ps (18 endpoints), hold met, slew 1.216 ns on 76 pins, port skew 70.2 ps, clock slew 99.5 ps at TT, IR 1.65%, 1 marker; 2.54% changed (command's count), no banned cell | eco-top-1 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.6% top | part-route-3, eco-part-2, top-route-2 (`scripts/cell_report.py`) |
@@ -83,8 +83,11 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   their pins, a taller south strip), and a clock tree that holds the spine_out branches to the
   mean, which the ECO keeps as it is. The clock leaf into u_part_1's obstruction returns at every
   route.
-- The repair stage on the routed top (`flow/fdeq/repair.tcl`) applies the ECO's round on the
-  original kit and removes the dead repeaters; its first run was still routing at this landing.
+- The repair stage on the routed top (`flow/fdeq/repair.tcl`, runs/top_repair_1.rst) applies the
+  ECO's round on the original kit and removes the dead repeaters: hold is met and setup misses on 7
+  endpoints (-72.0 ps), paths that cross the die in one cycle from the north strip's relay
+  registers and the core reset, and the energy pipeline's last stage. The top's ECO has not yet
+  run on this repaired database.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
 - Project checks on the final databases of top-route-2: the scan shift passes through every chain of
