@@ -32,3 +32,11 @@ north strip's relay registers and from the core reset, and the energy pipeline's
 too deep; they need a register on the way or a placement that keeps their ends together. Slew is
 still open on the partitions' tap-read wires (75 pins, worst 1.284 ns), whose routes go around the
 partition as in eco-top-1, and port skew and clock slew are those of the unchanged clock tree.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fdeq (not signed off): 23 passed; failed: structure; open: routing, ir, slack,
+   clocks, electrical
+
+structure failed only on its pending row, which named the dead repeaters that this round removed;
+the row is gone. The flat timing, scan shift and reset simulation were not run on this database.

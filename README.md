@@ -15,7 +15,8 @@ files.
 late kit update, its ECO database is signed off on the updated kit
 (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, run eco-part-2). The top `fdeq`
 is routed, filled and streamed to GDS at both kits. On the original kit, after a repair round on
-its routed database (run top-repair-1), 25 of its sign-off checks pass and setup (-72.0 ps on 7
+its routed database (run top-repair-1), 23 of its sign-off checks pass, structure passes all its items (it failed
+only on a pending row that the run made stale, since removed), and setup (-72.0 ps on 7
 endpoints), slew on the partitions' tap-read wires, port skew and clock slew, IR drop (1.62%) and
 one routing marker stay open. Its ECO database on the updated kit is SIGNOFF OPEN (eco-top-1: 24
 checks pass, setup -23.2 ps, the same kinds of misses). Each miss is listed in `signoff/pending`.
@@ -30,7 +31,8 @@ on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partitio
 sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
-from run top-route-2 (route stage of commit 83e7cf6) unless the flow's timer is named.
+from run top-repair-1 (route stage of commit 83e7cf6, repair stage of commit f7c1c9f) or the run
+named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
@@ -50,7 +52,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
 | top's own cells | about 14,000 | 15,609 synthesized (lanes kept apart), 30,583 routed (fill excluded) | top-place-3, top-route-2 |
-| full sign-off, top | SIGNOFF PASS | FAIL: 25 checks pass; slack, electrical, clocks, ir and routing open | top-repair-1 |
+| full sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass, structure only on a stale pending row; slack, electrical, clocks, ir and routing open | top-repair-1 |
 | setup at SS, top | 0 at 950 ps | -72.0 ps (7 endpoints); -102.9 ps (228) before the repair round | top-repair-1, top-route-2 |
 | hold, top | 0 | met; -24.0 ps at SS before the repair round | top-repair-1, top-route-2 |
 | port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 71.3 ps at SS, 120 of 851 over | top-repair-1 |
