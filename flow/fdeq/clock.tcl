@@ -34,37 +34,86 @@ proc attach_to_trunk {trunk pins master} {
 }
 
 # Delay buffers go in front of each pin's buffer until the arrival at its
-# registers, the pin's arrival plus its offset, is within a step (about
-# 25 ps) of the target. A partition's offset is its view's insertion delay,
-# a clock gate's the latency of its own branch.
-proc delay_to_target {pins buffers offsets target delay_master report} {
+# registers, the pin's arrival plus its offset, is within half a step of the
+# target. A partition's offset is its view's insertion delay, a clock gate's
+# the latency of its own branch. A pin that overshoots loses buffers again,
+# because the trunk's load changes while the chains grow: one round of adding
+# alone left the data gates of lanes 0 to 2 47 ps late.
+proc delay_step {} {
+  return 18.0
+}
+
+proc delay_chain_inst {input} {
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL" || ![string match *clock_delay_* [[$driver getInst] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc add_delay {input count prefix delay_master} {
   set block [ord::get_db_block]
+  lassign [location $input] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set name ${prefix}_$index
+    set inst [odb::dbInst_create $block $delay_master $name]
+    $inst setLocation [dbu [expr {$x - 1.0 - 1.2 * $k}]] [dbu [expr {$y - 0.54 * ($k % 2)}]]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$input getNet]
+    $input disconnect
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $input connect $net
+  }
+}
+
+proc remove_delay {input count} {
+  set removed 0
+  for {set k 0} {$k < $count} {incr k} {
+    set inst [delay_chain_inst $input]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set feed [[$inst findITerm A] getNet]
+    set net [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input connect $feed
+    incr removed
+  }
+  return $removed
+}
+
+# buffers to add (positive) or remove (negative) for an error in ps
+proc delay_count {missing} {
+  return [expr {int(round($missing / [delay_step]))}]
+}
+
+proc delay_to_target {pins buffers offsets target delay_master report} {
   set handle [open $report w]
-  puts $handle [format "target %.1f ps" $target]
+  puts $handle [format "target %.1f ps, step %.1f ps" $target [delay_step]]
   for {set round 1} {$round <= 8} {incr round} {
     set added 0
+    set removed 0
     foreach pin $pins buffer $buffers {
-      set missing [expr {$target - [arrival $pin] - [{*}$offsets $pin]}]
-      set count [expr {int($missing / 25.0)}]
+      set count [delay_count [expr {$target - [arrival $pin] - [{*}$offsets $pin]}]]
       set input [$buffer findITerm A]
-      lassign [location $input] x y
-      for {set k 0} {$k < $count} {incr k} {
-        set name [[$pin getInst] getName]_clock_delay_${round}_$k
-        set inst [odb::dbInst_create $block $delay_master $name]
-        $inst setLocation [dbu [expr {$x - 1.0 - 0.5 * $k}]] [dbu $y]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect [$input getNet]
-        $input disconnect
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$inst findITerm Y] connect $net
-        $input connect $net
-        incr added
+      if {$count > 0} {
+        add_delay $input $count [[$pin getInst] getName]_clock_delay $delay_master
+        incr added $count
+      } elseif {$count < 0} {
+        incr removed [remove_delay $input [expr {-$count}]]
       }
     }
     estimate_parasitics -placement
-    puts $handle [format "round %d: %d delay buffers" $round $added]
-    if {!$added} {
+    puts $handle [format "round %d: %d delay buffers added, %d removed" $round $added $removed]
+    if {!$added && !$removed} {
       break
     }
   }
@@ -86,12 +135,11 @@ proc gate_offset {pin} {
 }
 
 # Delay buffers go in front of each tap until the mean arrival at its
-# strip's registers is within a step (about 25 ps) of the latest strip's,
-# or of the target if that is later.
+# strip's registers is within half a step of the latest strip's, or of the
+# target if that is later.
 proc balance_taps {taps delay_master report {target 0.0}} {
-  set block [ord::get_db_block]
   set handle [open $report w]
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     set means {}
     dict for {strip tap} $taps {
       dict set means $strip [mean [lmap iterm [clock_sinks [output_net $tap]] { arrival $iterm }]]
@@ -99,28 +147,19 @@ proc balance_taps {taps delay_master report {target 0.0}} {
     set latest [tcl::mathfunc::max $target {*}[dict values $means]]
     puts $handle [format "round %d: %s" $round [join [lmap {strip at} $means { format "%s %.1f" $strip $at }] ", "]]
     set added 0
+    set removed 0
     dict for {strip tap} $taps {
-      set missing [expr {$latest - [dict get $means $strip]}]
-      set count [expr {int($missing / 25.0)}]
+      set count [delay_count [expr {$latest - [dict get $means $strip]}]]
       set input [$tap findITerm A]
-      lassign [location $input] x y
-      for {set k 0} {$k < $count} {incr k} {
-        set feed [$input getNet]
-        set name clock_delay_${strip}_${round}_$k
-        set inst [odb::dbInst_create $block $delay_master $name]
-        $inst setLocation [dbu [expr {$x - 1.0 - $k}]] [dbu $y]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $feed
-        $input disconnect
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$inst findITerm Y] connect $net
-        $input connect $net
-        incr added
+      if {$count > 0} {
+        add_delay $input $count clock_delay_$strip $delay_master
+        incr added $count
+      } elseif {$count < 0} {
+        incr removed [remove_delay $input [expr {-$count}]]
       }
     }
     estimate_parasitics -placement
-    if {!$added} {
+    if {!$added && !$removed} {
       break
     }
   }
@@ -210,7 +249,11 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[output_net $inst] getName]
   }
 }
+# Clusters are kept to 40 um, because the south strip's few free registers
+# otherwise shared leaves 120 um long, whose routed slew reached 90 ps at the
+# typical corner.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -349,16 +349,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# pdngen's offset places the centre of the first strap
-set m9_width 1.6
+# pdngen's offset places the centre of the first strap. M8 and M9 straps
+# are at the kit's widest, 2.0 um; each rail has an M8 strap every 10 um and
+# two M9 straps in each 40 um, the second 10 um east of the first. At 1.6 um
+# with one M8 strap in 20 um and one M9 strap in 40 um, top-repair-1 showed
+# 11.3 mV (1.62%) static drop on VDD at the clock root's delay cells on the
+# south strip; the same database with its M8 and M9 straps widened to twice
+# and two and a half times their width showed 6.8 mV (0.97%). No signal
+# routes above M7, so the straps cost no routing tracks.
+set strap_width 2.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {20 - $m9_width}] -pitch 40 -offset 20 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {5 - $strap_width}] -pitch 10 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {20 - $strap_width}] -pitch 40 -offset 20 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {20 - $strap_width}] -pitch 40 -offset 30 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -427,6 +435,24 @@ dict for {inst lanes} $lanes_of {
   }
 }
 
+# A register that samples a partition's outputs stands under its pins. Left
+# free, the tap read registers of lanes 2 to 4 were pulled 75 to 290 um west
+# towards the return tree, and the router took their inputs round the
+# partition through the channels.
+foreach inst $parts {
+  regexp {_([0-9]+)$} [$inst getName] -> lane
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      if {[is_register [$load getInst]]} {
+        assign [$load getInst] lane$lane
+      }
+    }
+  }
+}
+
 foreach iterm [loads_of [[$block findBTerm pclk] getNet]] {
   assign [$iterm getInst] north
 }
@@ -449,11 +475,12 @@ foreach inst [$block getInsts] {
 }
 
 # The register file's relay and listen registers take the names of the
-# top's nets. They stay beside the access sequence that sets them, so that
-# only their outputs cross the die.
+# top's nets. Their outputs reach every lane, so they stand at the middle of
+# the lanes, under the notch's west corner. From the north strip the path to
+# lane 4 crossed about 600 um and missed setup by 72 ps.
 foreach inst [$block getInsts] {
   if {[is_register $inst] && [regexp {^(relay_|tap_listen)} [bare_name [$inst getName]]]} {
-    assign $inst north
+    assign $inst relay
   }
 }
 
@@ -484,7 +511,8 @@ set core_top [expr {$height - $margin}]
 set boxes [dict create \
   west [list 0 $margin [expr {[lindex $part_x 0] - $halo}] $lower_top] \
   east [list $east_x $margin $width [expr {$notch_y - $margin}]] \
-  north [list 0 $north_y $notch_x $core_top]]
+  north [list 0 $north_y $notch_x $core_top] \
+  relay [list [expr {$notch_x - 8.0}] $middle_bottom [expr {$notch_x + 22.0}] [expr {$notch_y - $margin}]]]
 
 # each lane's spine registers stand under its partition's pins
 set pin_first [$part_master getWidth]
