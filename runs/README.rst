@@ -169,3 +169,13 @@ overflow, DRC the detailed router's count.
      - 1
      - 4,589
      - top_repair_1.rst
+   * - top-route-3
+     - fdeq
+     - both levels rebuilt on a new machine; route, repair round, final, GDS, sign-off run
+     - -135.0 (route), -88.5 (repair)
+     - -282
+     - 7.9
+     - 0
+     - 3 nets (6 markers)
+     - 4,504
+     - top_route_3.rst

@@ -2,19 +2,19 @@ name,figure,value
 fdeq,bench_frame_cycles,64
 fdeq,bench_out_latency_cycles,10
 fdeq,bench_tap_latency_cycles,66
-fdeq,cell_area_um2,4343.12
+fdeq,cell_area_um2,4257.46
 fdeq,core_area_um2,152011
 fdeq,die_area_um2,152768
 fdeq,excepted_endpoints,328
 fdeq,exceptions,15
-fdeq,hold_slack_ns,0.004822
+fdeq,hold_slack_ns,-0.001038
 fdeq,max_delays_ns,10.95
 fdeq,period_ns,0.95
-fdeq,power_mw,60.2583
-fdeq,setup_slack_ns,-0.071986
+fdeq,power_mw,59.5534
+fdeq,setup_slack_ns,-0.088543
 fdeq,synth_cells,15741
 fdeq,timed_endpoints,17743
-fdeq,wire_length_um,555680
+fdeq,wire_length_um,564507
 fdeq_eco,bench_frame_cycles,64
 fdeq_eco,bench_out_latency_cycles,10
 fdeq_eco,bench_tap_latency_cycles,66

@@ -11,15 +11,16 @@ files.
 <img src="doc/images/fdeq_routed.png" width="600" alt="fdeq routed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it, strips and channels between them">
 
 **Status: not signed off.** The partition `fdeq_part` is signed off on the original kit
-(`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, 28 checks, run part-route-3) and, after the
-late kit update, its ECO database is signed off on the updated kit
-(`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, run eco-part-2). The top `fdeq`
-is routed, filled and streamed to GDS at both kits. On the original kit, after a repair round on
-its routed database (run top-repair-1), 23 of its sign-off checks pass, structure passes all its items (it failed
-only on a pending row that the run made stale, since removed), and setup (-72.0 ps on 7
-endpoints), slew on the partitions' tap-read wires, port skew and clock slew, IR drop (1.62%) and
-one routing marker stay open. Its ECO database on the updated kit is SIGNOFF OPEN (eco-top-1: 24
-checks pass, setup -23.2 ps, the same kinds of misses). Each miss is listed in `signoff/pending`.
+(`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, run part-route-3, rebuilt with the same figures
+from an empty build folder at commit c869cfc in run top-route-3) and, after the late kit update, its
+ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF
+PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
+GDS. In run top-route-3 (commit c869cfc) it is SIGNOFF OPEN: 25 of its sign-off checks pass,
+static IR drop (0.92%) and port skew among them; setup (-88.5 ps on 7 endpoints), hold (-1.0 ps on one scan input), slew on
+nets that the router detours around the partitions (156 pins), clock slew (72.0 ps at TT on 12
+pins) and 3 routing markers stay open. The top's ECO on the updated kit was last judged on the
+older top of run top-route-2 (eco-top-1: SIGNOFF OPEN, setup -23.2 ps). Each miss is listed in
+`signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -31,7 +32,7 @@ on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partitio
 sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
-from run top-repair-1 (route stage of commit 83e7cf6, repair stage of commit f7c1c9f) or the run
+from run top-route-3 (commit c869cfc, both levels built from an empty build folder) or the run
 named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
@@ -51,18 +52,18 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | clock skew and latency, partition | | 33 ps, 279 ps at SS | part-route-3 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
-| top's own cells | about 14,000 | 15,609 synthesized (lanes kept apart), 30,583 routed (fill excluded) | top-place-3, top-route-2 |
-| full sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass, structure only on a stale pending row; slack, electrical, clocks, ir and routing open | top-repair-1 |
-| setup at SS, top | 0 at 950 ps | -72.0 ps (7 endpoints); -102.9 ps (228) before the repair round | top-repair-1, top-route-2 |
-| hold, top | 0 | met; -24.0 ps at SS before the repair round | top-repair-1, top-route-2 |
-| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 71.3 ps at SS, 120 of 851 over | top-repair-1 |
-| slew, top | 320 ps (60 ps on clocks) | 1.284 ns on 75 pins; clock 89.5 ps at TT | top-repair-1 |
-| static IR drop, top | 1.5% | 1.62% | top-repair-1 |
-| power, top with partitions, workload | | 60.3 mW | top-route-2 |
-| routing violations, top | 0 | 1 (3 before the repair round) | top-repair-1 |
+| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 37,905 routed (flow's count, fill and decap excluded) | top-route-3 |
+| full sign-off, top | SIGNOFF PASS | OPEN: 25 checks pass; slack, electrical, clocks and routing open | top-route-3 |
+| setup at SS, top | 0 at 950 ps | -88.5 ps (7 endpoints); -135.0 ps (30) before the repair round (flow's timer) | top-route-3 |
+| hold, top | 0 | -1.0 ps at FF on scan_in[9] into u_part_4; -3.1 ps in flat timing | top-route-3 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | met (71.3 ps in top-repair-1) | top-route-3 |
+| slew, top | 320 ps (60 ps on clocks) | 1.256 ns on 156 pins; clock 72.0 ps at TT on 12 pins | top-route-3 |
+| static IR drop, top | 1.5% | 0.92% on VSS, 0.47% on VDD | top-route-3 |
+| power, top with partitions, workload | | 59.6 mW | top-route-3 |
+| routing violations, top | 0 | 3 markers at u_part_0's west edge | top-route-3 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 24 checks pass; setup -23.2 ps (18 endpoints), hold met, slew 1.216 ns on 76 pins, port skew 70.2 ps, clock slew 99.5 ps at TT, IR 1.65%, 1 marker; 2.54% changed (command's count), no banned cell | eco-top-1 |
-| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.6% top | part-route-3, eco-part-2, top-route-2 (`scripts/cell_report.py`) |
+| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.7% top | top-route-3 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
 
@@ -70,35 +71,31 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top misses sign-off in run top-route-2 (runs/top_route_2.rst). Hold repair before routing
-  left chains of up to ten buffers on the error-spectrum inputs, and the route stage repaired slew
-  and setup on placement estimates that fall far short of the routed wires into the spine
-  registers. The gated spine_out branches of the clock tree arrive up to 67 ps from the mean once
-  routed, the clock delay buffers in the south strip raise the drop to 1.61%, and the clock stage's
-  trunk repair leaves a dead chain of repeaters. The 3 routing markers return at every thread count.
-- The top's ECO on the updated kit (eco-top-1, runs/eco_top_1.rst) trims the surplus hold buffers,
-  repairs on the extracted layout and routes the markers' nets once more, which took setup from
-  -102.9 to -23.2 ps and met hold. Slew stays open because the router takes each partition's
-  tap-read wires around the partition through the channels and the middle strip (about 400 um for
-  registers 77 um from their pins): the 16 um south strip has no room left, and the registers sit
-  at the west channel. The next step is a floorplan and placement change there (registers under
-  their pins, a taller south strip), and a clock tree that holds the spine_out branches to the
-  mean, which the ECO keeps as it is. The clock leaf into u_part_1's obstruction returns at every
-  route.
-- The repair stage on the routed top (`flow/fdeq/repair.tcl`, runs/top_repair_1.rst) applies the
-  ECO's round on the original kit and removes the dead repeaters: hold is met and setup misses on 7
-  endpoints (-72.0 ps), paths that cross the die in one cycle from the north strip's relay
-  registers and the core reset, and the energy pipeline's last stage. The top's ECO has not yet
-  run on this repaired database.
+- The top's routing detours (run top-route-3, runs/top_route_3.rst). The top has no horizontal
+  layer over a partition (M1 to M6 are the partition's, M7 runs vertically, M8 and M9 carry the
+  supply), so when the south spine's or the middle channel's gcells fill, the router takes a net
+  over a partition on M7 and along the other strip: routed lengths reach 12 times the pins' half
+  perimeter. These nets give the slew misses (156 pins, worst 1.256 ns) and the setup misses
+  (-88.5 ps, the step register of the north strip into lanes 3 and 4 and the error bus into
+  lane 4). The repair round buffers by the pins' Steiner trees and adds nothing on them. The next
+  run needs more horizontal tracks in the two strips, the step and relay registers nearer their
+  lanes, and a slew repair that reads the global route; each can be judged at global route.
+- Clock slew 72.0 ps at TT on 12 pins (limit 60 ps), on the spine_out registers of lane 2; port
+  skew and IR drop are met since commit c869cfc.
+- Hold: -1.0 ps at FF from scan_in[9] into u_part_4's scan chain (-3.1 ps in flat timing, with
+  scan_in[8] at -2.0 ps).
+- 3 routing markers: M2 and M4 spacing to u_part_0's obstruction at its west edge.
+- The top's ECO on the updated kit (eco-top-1, runs/eco_top_1.rst) was last judged on the top of
+  run top-route-2, not on the current floorplan; its rows in `signoff/pending` say so.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final databases of top-route-2: the scan shift passes through every chain of
-  both levels, the reset simulation and the floorplan check pass, and flat timing misses setup by
-  113.6 ps and hold by 24.0 ps at SS in the functional mode (runs/top_route_2.rst). They have not run
-  on the ECO databases.
-- `make signoff` now covers both ECOs. From a clean checkout (commit f11ff5a, 8 threads) it rebuilt
-  the partition identical to part-route-3 and was stopped at the top's route to free the machine
-  for the top's ECO; it has not run to its end.
+- Project checks on the final databases of top-route-3: the scan shift passes through every chain
+  of both levels, the reset simulation, the floorplan check and the cell reports pass, and flat
+  timing misses setup by 88.5 ps and hold by 3.1 ps at FF in the functional mode.
+- `make signoff` has not run to its end in one piece. Run top-route-3 took its steps one at a
+  time from an empty build folder at commit c869cfc (both levels to GDS, both sign-off runs with
+  `--record`, the partition's ECO and its sign-off, the project's checks); the top's ECO on that
+  top had not ended when these figures were written.
 
 ## RTL freeze
 
@@ -125,8 +122,8 @@ and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
 (`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
 (`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
 timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
-count (`THREADS`, 8 for the recorded runs of the partition). It runs for hours. `build/` holds every
-result and is not committed.
+count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in run top-route-3). It
+runs for hours. `build/` holds every result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
 sign-off), Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform
