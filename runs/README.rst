@@ -179,3 +179,13 @@ overflow, DRC the detailed router's count.
      - 3 nets (6 markers)
      - 4,504
      - top_route_3.rst
+   * - eco-top-2
+     - fdeq
+     - ECO on the updated kit of top-route-3, GDS, sign-off run
+     - -23.0
+     - -98
+     - 9.3
+     - 0
+     - 2
+     - 4,543
+     - eco_top_2.rst

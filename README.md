@@ -16,11 +16,12 @@ from an empty build folder at commit c869cfc in run top-route-3) and, after the 
 ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF
 PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
 GDS. In run top-route-3 (commit c869cfc) it is SIGNOFF OPEN: 25 of its sign-off checks pass,
-static IR drop (0.92%) and port skew among them; setup (-88.5 ps on 7 endpoints), hold (-1.0 ps on one scan input), slew on
-nets that the router detours around the partitions (156 pins), clock slew (72.0 ps at TT on 12
-pins) and 3 routing markers stay open. The top's ECO on the updated kit was last judged on the
-older top of run top-route-2 (eco-top-1: SIGNOFF OPEN, setup -23.2 ps). Each miss is listed in
-`signoff/pending`.
+static IR drop (0.92%) and port skew among them; setup (-88.5 ps on 7 endpoints), hold
+(-1.0 ps on one scan input), slew on nets that the router detours around the partitions (156
+pins), clock slew (72.0 ps at TT on 12 pins) and 3 routing markers stay open. Its ECO on the
+updated kit (run eco-top-2, on that top) has setup -23.0 ps on 8 endpoints, hold, IR drop and
+port skew met, and slew (109 pins), clock slew (74.9 ps) and 1 marker open. Each miss is listed
+in `signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -62,7 +63,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | power, top with partitions, workload | | 59.6 mW | top-route-3 |
 | routing violations, top | 0 | 3 markers at u_part_0's west edge | top-route-3 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
-| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 24 checks pass; setup -23.2 ps (18 endpoints), hold met, slew 1.216 ns on 76 pins, port skew 70.2 ps, clock slew 99.5 ps at TT, IR 1.65%, 1 marker; 2.54% changed (command's count), no banned cell | eco-top-1 |
+| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.7% top | top-route-3 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
@@ -85,8 +86,9 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
 - Hold: -1.0 ps at FF from scan_in[9] into u_part_4's scan chain (-3.1 ps in flat timing, with
   scan_in[8] at -2.0 ps).
 - 3 routing markers: M2 and M4 spacing to u_part_0's obstruction at its west edge.
-- The top's ECO on the updated kit (eco-top-1, runs/eco_top_1.rst) was last judged on the top of
-  run top-route-2, not on the current floorplan; its rows in `signoff/pending` say so.
+- The top's ECO on the updated kit (eco-top-2, runs/eco_top_2.rst) runs on the top of
+  top-route-3 and keeps its detours: slew on 109 pins and setup -23.0 ps on 8 endpoints stay
+  open, after flavour swaps took setup from -105.8 ps.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
 - Project checks on the final databases of top-route-3: the scan shift passes through every chain
@@ -94,8 +96,8 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   timing misses setup by 88.5 ps and hold by 3.1 ps at FF in the functional mode.
 - `make signoff` has not run to its end in one piece. Run top-route-3 took its steps one at a
   time from an empty build folder at commit c869cfc (both levels to GDS, both sign-off runs with
-  `--record`, the partition's ECO and its sign-off, the project's checks); the top's ECO on that
-  top had not ended when these figures were written.
+  `--record`, the partition's ECO and its sign-off, the project's checks, the top's ECO and its
+  sign-off).
 
 ## RTL freeze
 
