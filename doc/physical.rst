@@ -51,6 +51,13 @@ Outline and regions
      - 220 to 248
      - APB slave, register file and its crossings to ``clk``, scan and test pins
 
+The implementation departs from these figures where the hardened partition came out larger than
+planned (98.064 x 98.280 um against 96 x 96 um): the lower row stands at y 18.36 and the upper row
+at y 128.52, which gives the south spine 17.82 um of core height and keeps the middle channel at
+11.88 um west of the notch (6.82 um east of it, where only the upper row's output legs run) and the
+north strip at 20.66 um. The south spine was raised from 13.5 um when global routing showed its M4
+tracks full; ``flow/fdeq/README.rst`` gives the placements as built and the reasons.
+
 .. list-table:: Partition placements (all R0)
    :header-rows: 1
 

@@ -4,6 +4,8 @@ fdeq_SDC = constraints/fdeq_func.sdc constraints/fdeq_shift.sdc
 
 # a repair round on the routed database between the route and final stages
 fdeq_final_SOURCE = 5_1_repair.odb
+fdeq_place_INPUTS = flow/fdeq/post_route.tcl
+fdeq_route_INPUTS = flow/fdeq/post_route.tcl
 fdeq_repair_INPUTS = flow/fdeq/post_route.tcl
 fdeq_eco_INPUTS = flow/fdeq/post_route.tcl
 

@@ -251,9 +251,13 @@ foreach inst [$block getInsts] {
 }
 # Clusters are kept to 40 um, because the south strip's few free registers
 # otherwise shared leaves 120 um long, whose routed slew reached 90 ps at the
-# typical corner.
+# typical corner. Branches are buffered every 60 um: in top-route-3 two
+# branch nets of the south tree drove 13 sinks each, registers among them,
+# over 111 and 119 um of wire, and their registers' clock slew at the
+# typical corner reached 72 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 60 \
   -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

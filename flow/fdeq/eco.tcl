@@ -58,7 +58,7 @@ if {[llength $trimmed]} {
 destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
-global_route -start_incremental
+global_route_over_partitions -start_incremental
 
 # banned cells
 set replaced [replace_banned_cells $banned [concat [kit_dont_use $vts] $banned] 50 \
@@ -96,7 +96,7 @@ set share [check_change_share $changes $places 5.0]
 
 # routing
 set touched [llength [touched_nets $pins]]
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route_over_partitions -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 place_fill $vts
 global_connect
 set violations_file $reports/7_eco_drc.rpt

@@ -43,9 +43,21 @@ set tech [ord::get_db_tech]
 # partitions
 # five on the lower leg from x = 56 with 10 um channels, three on the upper
 # leg from x = 0 between the west edge and the notch wall. The rows are 12 um
-# apart and the upper row stands on the notch's floor. Pins are on the south
-# edges, so both rows are unrotated. Origins are on the pin layers' pitch and
-# the site, which puts every pin on a top-level track.
+# apart. Pins are on the south edges, so both rows are unrotated. Origins are
+# on the pin layers' pitch and the site, which puts every pin on a top-level
+# track.
+#
+# The south spine carries every horizontal wire of the lower row: the input
+# and error spectra of the lanes east of a point and the output spectra of
+# those west of it. With the upper row on the notch's floor the spine was
+# 13.5 um high (375 M2, 281 M4 and 210 M6 tracks), and the first global route
+# of top-route-3 crossed x = 280 um there with 512 nets, 211 of them on M4,
+# whose 208 tracks left after the 25% adjustment were full. Both rows
+# therefore stand 4.32 um higher, which gives the spine 17.82 um. The middle
+# channel keeps its 11.88 um west of the notch; east of it, where only the
+# upper row's output spectra run (155 nets at x = 400 to 580 um in the same
+# route), it narrows to 6.82 um, and the north strip, whose cells fill 5% of
+# it, to 20.66 um.
 proc lcm {a b} {
   set x $a
   set y $b
@@ -87,10 +99,14 @@ proc snap {microns grid {mode round}} {
 }
 
 set lower_channel 10.0
+set south_spine 17.82
 set middle_channel [snap 12.0 $y_grid floor]
-set upper_y [snap $notch_y $y_grid ceil]
-set lower_top [expr {$upper_y - $middle_channel}]
-set lower_y [expr {$lower_top - $part_height}]
+set lower_y [snap [expr {$margin + $south_spine}] $y_grid ceil]
+set lower_top [expr {$lower_y + $part_height}]
+set upper_y [expr {$lower_top + $middle_channel}]
+if {$upper_y < $notch_y || $lower_top > $notch_y - $margin - 5.0 || $upper_y + $part_height > $height - $margin} {
+  utl::error FLW 104 "rows at y = $lower_y and $upper_y um do not fit the outline"
+}
 set upper_channel [snap [expr {min($lower_channel, ($notch_x - 3 * $part_width) / 2)}] $x_grid floor]
 if {$upper_channel < 0} {
   utl::error FLW 100 "three partitions of $part_width um do not fit west of the notch"
@@ -165,8 +181,13 @@ tapcell -distance 25 \
 # routing keep-outs
 # only M7 crosses a partition. The abstract obstructs M1 to M6 over the
 # partition's core, so the rest of its outline is obstructed here, leaving
-# its pins and a short way into them open.
+# its pins and a short way into them open. A further 0.1 um outside the
+# west, east and north edges is closed as well: in top-route-3 the detailed
+# router left M2 and M4 wire ends 0.06 um from u_part_0's west edge, where
+# the west strip's vertical wires run in the halo, and the markers stayed
+# through the repair round and the ECO.
 set pin_reach 0.5
+set edge_keepout 0.1
 foreach inst $parts {
   set box [$inst getBBox]
   set origin_x [$box xMin]
@@ -190,6 +211,20 @@ foreach inst $parts {
       }
     }
     set closed [odb::subtractSet [odb::newSetFromRect 0 0 [$part_master getWidth] [$part_master getHeight]] $open]
+    set margin_dbu [dbu $edge_keepout]
+    set die [$block getDieArea]
+    set west [expr {max(0, $margin_dbu - $origin_x + [$die xMin])}]
+    set east [expr {max(0, $margin_dbu - ([$die xMax] - $origin_x - [$part_master getWidth]))}]
+    set width_dbu [$part_master getWidth]
+    set height_dbu [$part_master getHeight]
+    foreach {x0 y0 x1 y1} [list \
+        [expr {-$margin_dbu + $west}] 0 0 $height_dbu \
+        $width_dbu 0 [expr {$width_dbu + $margin_dbu - $east}] $height_dbu \
+        [expr {-$margin_dbu + $west}] $height_dbu [expr {$width_dbu + $margin_dbu - $east}] [expr {$height_dbu + $margin_dbu}]] {
+      if {$x1 > $x0} {
+        set closed [odb::orSet $closed [odb::newSetFromRect $x0 $y0 $x1 $y1]]
+      }
+    }
     foreach rect [odb::getRectangles $closed] {
       odb::dbObstruction_create $block $layer \
         [expr {$origin_x + [$rect xMin]}] [expr {$origin_y + [$rect yMin]}] \

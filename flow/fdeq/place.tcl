@@ -1,4 +1,5 @@
 source flow/lib/openroad.tcl
+source flow/fdeq/post_route.tcl
 source flow/lib/scan.tcl
 
 load_stage 2_floorplan
@@ -131,7 +132,7 @@ save_stage 3_place
 
 # congestion and timing from a global route, which the saved database leaves
 # out; ten rounds against overflow show where it stands
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
+global_route_over_partitions -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/3_place_congestion.rpt
 estimate_parasitics -global_routing
 add_to_summary $summary "worst setup slack, routed" [format %.1f [worst_slack -max]] ps
 add_to_summary $summary "congested routing cells" [congestion_markers $reports/3_place_congestion.rpt] ""

@@ -1,4 +1,38 @@
-# procedures of a repair round on the routed top
+# procedures of the routing stages of the top and of a repair round on the
+# routed top
+
+# OpenROAD's global router gives a BLOCK master's area no capacity on M7,
+# although the partition's abstract obstructs only M1 to M6. On the cells
+# and floorplan of top-route-3 the router counted 969,007 M7 resources with
+# the partitions typed BLOCK and 2,804,236 with them typed CORE, while M2 to
+# M6 stayed within 1%; with no way across a partition, the global route sent
+# every wire between the south spine, the middle channel and the north strip
+# through the channels between partitions. The partition masters are
+# therefore typed CORE for each call of the global router and BLOCK again
+# before any other command, so that placement and the detailed router see
+# the hard macro.
+proc global_route_over_partitions {args} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && $master ni $masters} {
+      lappend masters $master
+    }
+  }
+  if {![llength $masters]} {
+    utl::error FLW 70 "no partition master to open to the global router"
+  }
+  foreach master $masters {
+    $master setType CORE
+  }
+  try {
+    global_route {*}$args
+  } finally {
+    foreach master $masters {
+      $master setType BLOCK
+    }
+  }
+}
 
 # Hold buffers on paths that fail setup, most delay first, each while the
 # endpoint's hold slack less the fast-corner delays removed so far stays
@@ -136,14 +170,14 @@ proc route_marker_nets {file} {
   if {![llength $names]} {
     return {}
   }
-  global_route -start_incremental
+  global_route_over_partitions -start_incremental
   foreach name $names {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route_over_partitions -end_incremental
   detailed_route -output_drc $file -save_guide_updates -droute_end_iter 30 -verbose 1
   return $names
 }

@@ -35,7 +35,7 @@ if {[llength $trimmed]} {
 destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
-global_route -start_incremental
+global_route_over_partitions -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_1_repair_start.spef
@@ -57,7 +57,7 @@ set changes [instance_changes $places]
 
 # routing
 set touched [llength [touched_nets $pins]]
-global_route -end_incremental -congestion_report_file $reports/5_1_repair_congestion.rpt
+global_route_over_partitions -end_incremental -congestion_report_file $reports/5_1_repair_congestion.rpt
 place_fill $vts
 global_connect
 set violations_file $reports/5_1_repair_drc.rpt

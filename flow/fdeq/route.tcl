@@ -1,4 +1,5 @@
 source flow/lib/openroad.tcl
+source flow/fdeq/post_route.tcl
 
 load_stage 4_cts {slow fast}
 read_block_liberty {slow fast}
@@ -35,7 +36,7 @@ detailed_placement
 # global route
 # The spines and the reset cross the die in one cycle, so the worst fifth
 # of the nets go first and take the layers of least resistance.
-global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
+global_route_over_partitions -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
   -congestion_report_file $reports/5_route_congestion.rpt -verbose
 check_legal_placement 5_route
 estimate_parasitics -global_routing
