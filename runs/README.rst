@@ -189,3 +189,14 @@ overflow, DRC the detailed router's count.
      - 2
      - 4,543
      - eco_top_2.rst
+   * - top-route-4
+     - fdeq
+     - top from its floorplan: partitions open to the global router, 17.82 um south spine; route,
+       repair round, final, GDS, sign-off run stopped during drc
+     - -55.3 (route), +13.7 (repair)
+     - 0
+     - 3.9
+     - 0
+     - 1
+     - 4,543
+     - top_route_4.rst

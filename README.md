@@ -15,13 +15,12 @@ files.
 from an empty build folder at commit c869cfc in run top-route-3) and, after the late kit update, its
 ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF
 PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
-GDS. In run top-route-3 (commit c869cfc) it is SIGNOFF OPEN: 25 of its sign-off checks pass,
-static IR drop (0.92%) and port skew among them; setup (-88.5 ps on 7 endpoints), hold
-(-1.0 ps on one scan input), slew on nets that the router detours around the partitions (156
-pins), clock slew (72.0 ps at TT on 12 pins) and 3 routing markers stay open. Its ECO on the
-updated kit (run eco-top-2, on that top) has setup -23.0 ps on 8 endpoints, hold, IR drop and
-port skew met, and slew (109 pins), clock slew (74.9 ps) and 1 marker open. Each miss is listed
-in `signoff/pending`.
+GDS. In run top-route-4 (commit bb44433: the partitions opened to the global router on M7 and a
+taller south spine) the router no longer detours, setup is met at every corner, and sign-off
+(stopped during `drc`, see runs/top_route_4.rst) leaves hold (-1.5 ps on one scan input), slew on
+2 pins (354 ps), clock slew (71.7 ps at TT on 3 pins), port skew on one register (48.9 ps against
+47.5) and 1 routing marker open. Its ECO on the updated kit: see below and runs/. Each miss is
+listed in `signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -33,8 +32,9 @@ on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partitio
 sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
-from run top-route-3 (commit c869cfc, both levels built from an empty build folder) or the run
-named, unless the flow's timer is named.
+from run top-route-4 (commit bb44433, the top rebuilt from its floorplan on the partition of
+top-route-3; its sign-off run was stopped during `drc`, after every other check had reported) or
+the run named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
@@ -53,51 +53,46 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | clock skew and latency, partition | | 33 ps, 279 ps at SS | part-route-3 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
-| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 37,905 routed (flow's count, fill and decap excluded) | top-route-3 |
-| full sign-off, top | SIGNOFF PASS | OPEN: 25 checks pass; slack, electrical, clocks and routing open | top-route-3 |
-| setup at SS, top | 0 at 950 ps | -88.5 ps (7 endpoints); -135.0 ps (30) before the repair round (flow's timer) | top-route-3 |
-| hold, top | 0 | -1.0 ps at FF on scan_in[9] into u_part_4; -3.1 ps in flat timing | top-route-3 |
-| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | met (71.3 ps in top-repair-1) | top-route-3 |
-| slew, top | 320 ps (60 ps on clocks) | 1.256 ns on 156 pins; clock 72.0 ps at TT on 12 pins | top-route-3 |
-| static IR drop, top | 1.5% | 0.92% on VSS, 0.47% on VDD | top-route-3 |
+| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 38,446 routed (flow's count, fill and decap excluded) | top-route-4 |
+| full sign-off, top | SIGNOFF PASS | not signed off: slack, electrical, clocks and routing open, the other checks pass except `drc`, which was not run to its end (top-route-3: `drc` passes, SIGNOFF OPEN with 25 checks) | top-route-4 |
+| setup at SS, top | 0 at 950 ps | met at every corner; +13.7 ps on the flow's timer (-88.5 ps in top-route-3) | top-route-4 |
+| hold, top | 0 | -1.5 ps at FF on scan_in[6] into u_part_3 | top-route-4 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 48.9 ps on 1 of 851 (in_data_q[103], on a 152 um leaf of the south tree); met in top-route-3 | top-route-4 |
+| slew, top | 320 ps (60 ps on clocks) | 354 ps on 2 pins (1.256 ns on 156 in top-route-3); clock 71.7 ps at TT on 3 pins | top-route-4 |
+| static IR drop, top | 1.5% | pass (0.92% on VSS, 0.47% on VDD in top-route-3) | top-route-4 |
 | power, top with partitions, workload | | 59.6 mW | top-route-3 |
-| routing violations, top | 0 | 3 markers at u_part_0's west edge | top-route-3 |
+| routing violations, top | 0 | 1 marker (M6 short at u_part_2's west edge) | top-route-4 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
-| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.7% top | top-route-3 (`scripts/cell_report.py`) |
+| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.4% top | top-route-3 and top-route-4 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
-| channels between partitions | 12 um | 9.936 um (rows), 11.88 um (middle channel) | top-place-1 |
+| channels between partitions | 12 um | 9.936 um (lower row), 6.48 um (upper row), 11.88 um (middle channel) | top-route-4 (`scripts/check_floorplan.py`) |
 
 ## Open items
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's routing detours (run top-route-3, runs/top_route_3.rst). The top has no horizontal
-  layer over a partition (M1 to M6 are the partition's, M7 runs vertically, M8 and M9 carry the
-  supply), so when the south spine's or the middle channel's gcells fill, the router takes a net
-  over a partition on M7 and along the other strip: routed lengths reach 12 times the pins' half
-  perimeter. These nets give the slew misses (156 pins, worst 1.256 ns) and the setup misses
-  (-88.5 ps, the step register of the north strip into lanes 3 and 4 and the error bus into
-  lane 4). The repair round buffers by the pins' Steiner trees and adds nothing on them. The next
-  run needs more horizontal tracks in the two strips, the step and relay registers nearer their
-  lanes, and a slew repair that reads the global route; each can be judged at global route.
-- Clock slew 72.0 ps at TT on 12 pins (limit 60 ps), on the spine_out registers of lane 2; port
-  skew and IR drop are met since commit c869cfc.
-- Hold: -1.0 ps at FF from scan_in[9] into u_part_4's scan chain (-3.1 ps in flat timing, with
-  scan_in[8] at -2.0 ps).
-- 3 routing markers: M2 and M4 spacing to u_part_0's obstruction at its west edge.
-- The top's ECO on the updated kit (eco-top-2, runs/eco_top_2.rst) runs on the top of
-  top-route-3 and keeps its detours: slew on 109 pins and setup -23.0 ps on 8 endpoints stay
-  open, after flavour swaps took setup from -105.8 ps.
+- The top (run top-route-4, runs/top_route_4.rst): hold -1.5 ps at FF on scan_in[6] into
+  u_part_3's chain; slew on 2 repeater inputs (354 and 326 ps); clock slew 71.7 ps at TT on 3
+  registers of the south tree, whose leaves drive 8 to 19 registers over 72 to 156 um, and the
+  same leaves put one port register 1.4 ps beyond the port skew budget; 1 routing marker (an M6
+  short at u_part_2's west edge). Its sign-off run was stopped during `drc` for memory, so it has
+  no verdict. The detours of top-route-3 are gone: OpenROAD's global router gave the partitions'
+  BLOCK master no M7 capacity, so no wire could cross a partition in the global route; each
+  global route now types the master CORE for the call, and the south spine is 17.82 um high.
+- A closing round for these misses was tried and is not in the flow (runs/top_route_4.rst):
+  a wide rule on the long clock leaves brought `Rect Only` violations on M4 and M5.
+- The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
+  and keeps its detours (setup -23.0 ps, slew on 109 pins, clock slew 74.9 ps, 1 marker). An ECO
+  of the top of top-route-4 with the wide clock rule (eco-top-3) was started; its detailed routing
+  showed the `Rect Only` violations above.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final databases of top-route-3: the scan shift passes through every chain
-  of both levels, the reset simulation, the floorplan check and the cell reports pass, and flat
-  timing misses setup by 88.5 ps and hold by 3.1 ps at FF in the functional mode.
-- `make signoff` has not run to its end in one piece. Run top-route-3 took its steps one at a
-  time from an empty build folder at commit c869cfc (both levels to GDS, both sign-off runs with
-  `--record`, the partition's ECO and its sign-off, the project's checks, the top's ECO and its
-  sign-off).
+- Project checks on the final databases of top-route-4: the scan shift through every chain, the
+  reset simulation, the floorplan check and the cell report pass; flat timing meets setup and
+  misses hold by 4.0 ps at FF on the same scan input as sign-off.
+- `make signoff` has not run to its end in one piece; runs top-route-3 and top-route-4 took its
+  steps one at a time.
 
 ## RTL freeze
 
@@ -124,7 +119,7 @@ and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
 (`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
 (`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
 timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
-count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in run top-route-3). It
+count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in runs top-route-3 and top-route-4). It
 runs for hours. `build/` holds every result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
