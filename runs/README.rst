@@ -200,3 +200,14 @@ overflow, DRC the detailed router's count.
      - 1
      - 4,543
      - top_route_4.rst
+   * - eco-top-3
+     - fdeq
+     - ECO on the updated kit of top-route-4 with a wide rule on 12 clock nets; stopped after
+       detailed routing
+     - +20.0 (estimate before routing)
+     -
+     -
+     - 0
+     - 289
+     -
+     - eco_top_3.rst

@@ -84,8 +84,9 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   a wide rule on the long clock leaves brought `Rect Only` violations on M4 and M5.
 - The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
   and keeps its detours (setup -23.0 ps, slew on 109 pins, clock slew 74.9 ps, 1 marker). An ECO
-  of the top of top-route-4 with the wide clock rule (eco-top-3) was started; its detailed routing
-  showed the `Rect Only` violations above.
+  of the top of top-route-4 with the wide clock rule (eco-top-3, runs/eco_top_3.rst) ended its
+  detailed routing with 286 `Rect Only` markers on the 12 widened nets and was stopped; the rule
+  is out of the ECO script again.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
 - Project checks on the final databases of top-route-4: the scan shift through every chain, the
