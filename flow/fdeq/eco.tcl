@@ -7,69 +7,6 @@ proc block_views {block} {
   return [file join [file dirname $::env(BUILD_DIR)] $block abstract_eco]
 }
 
-# Clock nets that reach registers over more than 80 um of their pins' half
-# perimeter get wires of twice the width on M4 to M7, which the tree's
-# cells, places and sinks keep as they are. In top-route-4 the south tree's
-# leaves drove 8 to 19 registers over up to 156 um of wire, and their
-# registers' clock slew at the typical corner reached 82.7 ps after routing
-# (limit 60 ps), before the updated kit's capacitance.
-proc half_perimeter {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc long_clock_nets {min_length} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [half_perimeter $net] < $min_length} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-proc widen_clock_nets {nets} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set rule [odb::dbTechNonDefaultRule_create $block clock_wide]
-  foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    set factor [expr {$name in {M4 M5 M6 M7} ? 2 : 1}]
-    $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
-    $layer_rule setSpacing [$layer getSpacing]
-  }
-  foreach net $nets {
-    $net setNonDefaultRule $rule
-    # a load taken off and put back marks the net for the incremental router
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-  }
-}
-
 # routed database and updated kit
 # ECO_START and ECO_KIT point the run at other copies.
 set start $build/6_final.odb
@@ -105,7 +42,6 @@ report_corner_timing $reports/7_eco_start_corners.txt
 report_path_summary $reports/7_eco_start_paths.txt 30
 set places [instance_places]
 set pins [net_pins]
-set wide_clock_nets [long_clock_nets 80.0]
 
 # hold buffers on failing setup paths
 # Hold repair before routing left chains of up to ten buffers on input
@@ -123,7 +59,6 @@ destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
 global_route_over_partitions -start_incremental
-widen_clock_nets $wide_clock_nets
 
 # banned cells
 set replaced [replace_banned_cells $banned [concat [kit_dont_use $vts] $banned] 50 \
@@ -233,7 +168,6 @@ add_to_summary $summary "instances changed" [format %.2f $share] "% (limit 5%)"
 add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
-add_to_summary $summary "clock nets widened" [llength $wide_clock_nets] ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "routing violations" $violations ""
 save_layout_image $reports/7_eco.png
