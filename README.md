@@ -19,8 +19,9 @@ GDS. In run top-route-4 (commit bb44433: the partitions opened to the global rou
 taller south spine) the router no longer detours, setup is met at every corner, and sign-off
 (stopped during `drc`, see runs/top_route_4.rst) leaves hold (-1.5 ps on one scan input), slew on
 2 pins (354 ps), clock slew (71.7 ps at TT on 3 pins), port skew on one register (48.9 ps against
-47.5) and 1 routing marker open. Its ECO on the updated kit: see below and runs/. Each miss is
-listed in `signoff/pending`.
+47.5) and 1 routing marker open. The top's ECO on the updated kit is recorded on the top of
+top-route-3 (eco-top-2: SIGNOFF OPEN, 26 checks pass); the ECO of the top of top-route-4
+(eco-top-3) was stopped after detailed routing. Each miss is listed in `signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -80,6 +81,9 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   no verdict. The detours of top-route-3 are gone: OpenROAD's global router gave the partitions'
   BLOCK master no M7 capacity, so no wire could cross a partition in the global route; each
   global route now types the master CORE for the call, and the south spine is 17.82 um high.
+  Next: the south strip's clock leaves (the tree builder's 40 um clusters do not reach these
+  registers, which hang on level-3 nets), hold to a wider margin on the scan inputs, and the
+  marker's net, in a closing round that routes every net again as the repair round does.
 - A closing round for these misses was tried and is not in the flow (runs/top_route_4.rst):
   a wide rule on the long clock leaves brought `Rect Only` violations on M4 and M5.
 - The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
