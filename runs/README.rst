@@ -192,7 +192,7 @@ overflow, DRC the detailed router's count.
    * - top-route-4
      - fdeq
      - top from its floorplan: partitions open to the global router, 17.82 um south spine; route,
-       repair round, final, GDS, sign-off run stopped during drc
+       repair round, final, GDS, sign-off run
      - -55.3 (route), +13.7 (repair)
      - 0
      - 3.9

@@ -121,10 +121,10 @@ filled database, netlist, SPEF for each corner and GDS.
 Sign-off of the repaired top
 ----------------------------
 
-``signoff run signoff/fdeq.toml --record`` ran on this final database with the pending rows of
-top-route-3. It was stopped during ``drc`` (after every other check had reported), because the
-machine's memory ran out with the top's ECO and a closing round routing beside it; it gave no
-verdict and recorded nothing. What it reported:
+A first ``signoff run signoff/fdeq.toml --record`` on this final database was stopped during
+``drc`` (every other check had reported), because the machine's memory ran out with the top's ECO
+and a closing round routing beside it. With the pending rows renewed it was run again to its end
+(1,420 s, 9.8 GB), on its own:
 
 .. code-block:: text
 
@@ -135,10 +135,13 @@ verdict and recorded nothing. What it reported:
                                      south leaves); port skew 48.9 ps on in_data_q[103]_reg, on a
                                      152 um south leaf (limit 47.5 ps)
    routing                           1 marker, the M6 short of net12426 above
-   ir, power, lvs, equiv, rtl,       pass
+   power                             60.0 mW (workload, partitions at 6.401 mW each)
+   ir, drc, lvs, equiv, rtl,         pass
    gatesim, bench, coverage,
    mutants, structure, crossings,
    placement, grid, corners, sdc
+
+   SIGNOFF OPEN fdeq (not signed off): 25 passed; open: routing, slack, clocks, electrical
 
 Against top-route-3 setup went from -88.5 ps on 7 endpoints to met, slew from 156 pins
 (1.256 ns) to 2 pins (354 ps) and the markers from 3 to 1. The project checks on this database:

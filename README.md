@@ -17,7 +17,7 @@ ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_ec
 PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
 GDS. In run top-route-4 (commit bb44433: the partitions opened to the global router on M7 and a
 taller south spine) the router no longer detours, setup is met at every corner, and sign-off
-(stopped during `drc`, see runs/top_route_4.rst) leaves hold (-1.5 ps on one scan input), slew on
+is SIGNOFF OPEN with 25 checks passing (drc among them; runs/top_route_4.rst), leaving hold (-1.5 ps on one scan input), slew on
 2 pins (354 ps), clock slew (71.7 ps at TT on 3 pins), port skew on one register (48.9 ps against
 47.5) and 1 routing marker open. The top's ECO on the updated kit is recorded on the top of
 top-route-3 (eco-top-2: SIGNOFF OPEN, 26 checks pass); the ECO of the top of top-route-4
@@ -34,8 +34,8 @@ sign-off command's own from run part-route-3 (the partition's RTL and flow are u
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
 from run top-route-4 (commit bb44433, the top rebuilt from its floorplan on the partition of
-top-route-3; its sign-off run was stopped during `drc`, after every other check had reported) or
-the run named, unless the flow's timer is named.
+top-route-3; `signoff run signoff/fdeq.toml --record` at commit 22f5660, whose flow files for the
+top are those of bb44433) or the run named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
@@ -55,13 +55,13 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
 | top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 38,446 routed (flow's count, fill and decap excluded) | top-route-4 |
-| full sign-off, top | SIGNOFF PASS | not signed off: slack, electrical, clocks and routing open, the other checks pass except `drc`, which was not run to its end (top-route-3: `drc` passes, SIGNOFF OPEN with 25 checks) | top-route-4 |
+| full sign-off, top | SIGNOFF PASS | OPEN: 25 checks pass, drc among them; slack, electrical, clocks and routing open | top-route-4 |
 | setup at SS, top | 0 at 950 ps | met at every corner; +13.7 ps on the flow's timer (-88.5 ps in top-route-3) | top-route-4 |
 | hold, top | 0 | -1.5 ps at FF on scan_in[6] into u_part_3 | top-route-4 |
 | port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 48.9 ps on 1 of 851 (in_data_q[103], on a 152 um leaf of the south tree); met in top-route-3 | top-route-4 |
 | slew, top | 320 ps (60 ps on clocks) | 354 ps on 2 pins (1.256 ns on 156 in top-route-3); clock 71.7 ps at TT on 3 pins | top-route-4 |
 | static IR drop, top | 1.5% | pass (0.92% on VSS, 0.47% on VDD in top-route-3) | top-route-4 |
-| power, top with partitions, workload | | 59.6 mW | top-route-3 |
+| power, top with partitions, workload | | 60.0 mW | top-route-4 |
 | routing violations, top | 0 | 1 marker (M6 short at u_part_2's west edge) | top-route-4 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
@@ -77,8 +77,7 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   u_part_3's chain; slew on 2 repeater inputs (354 and 326 ps); clock slew 71.7 ps at TT on 3
   registers of the south tree, whose leaves drive 8 to 19 registers over 72 to 156 um, and the
   same leaves put one port register 1.4 ps beyond the port skew budget; 1 routing marker (an M6
-  short at u_part_2's west edge). Its sign-off run was stopped during `drc` for memory, so it has
-  no verdict. The detours of top-route-3 are gone: OpenROAD's global router gave the partitions'
+  short at u_part_2's west edge). Sign-off: SIGNOFF OPEN, 25 checks pass. The detours of top-route-3 are gone: OpenROAD's global router gave the partitions'
   BLOCK master no M7 capacity, so no wire could cross a partition in the global route; each
   global route now types the master CORE for the call, and the south spine is 17.82 um high.
   Next: the south strip's clock leaves (the tree builder's 40 um clusters do not reach these
