@@ -262,6 +262,99 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# long leaves
+# The tree builder stops dividing a strip once a region holds fewer than
+# 16 sinks, and the south strip's 91 registers, spread along 510 um of the
+# spine, then hung on level-3 nets without leaf buffers: in top-route-4
+# they drove 8 to 19 registers over up to 153 um, and after routing their
+# registers' clock slew at the typical corner reached 71.7 ps (limit 60).
+# The register and gate pins of every tree net whose pins span more than
+# 60 um are therefore cut into groups of at most 40 um half perimeter, the
+# tree builder's cluster diameter, and each group hangs on a buffer of its
+# own at its centre, fed from the net.
+proc half_perimeter_of {iterms} {
+  set xs [lmap iterm $iterms { lindex [location $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [location $iterm] 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# cut at the widest gap along the longer side, until each group fits
+proc sink_groups {iterms limit} {
+  if {[llength $iterms] < 2 || [half_perimeter_of $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [location $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [location $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms { list $iterm [lindex [location $iterm] $axis] }]]
+  set cut 1
+  set widest -1.0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set gap [expr {[lindex $sorted $k 1] - [lindex $sorted [expr {$k - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $k
+    }
+  }
+  set low [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] { lindex $entry 0 }]
+  set high [lmap entry [lrange $sorted $cut end] { lindex $entry 0 }]
+  return [concat [sink_groups $low $limit] [sink_groups $high $limit]]
+}
+
+proc split_long_leaves {net_limit group_limit master report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  puts $handle [format "%-48s %8s %5s %6s  %s" net "span um" sinks groups "group spans um"]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_register $inst] || [is_clock_gate $inst])} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2 || [half_perimeter_of [concat [list $driver] $sinks]] <= $net_limit} {
+      continue
+    }
+    set groups [sink_groups $sinks $group_limit]
+    puts $handle [format "%-48s %8.1f %5d %6d  %s" [$net getName] \
+      [half_perimeter_of [concat [list $driver] $sinks]] [llength $sinks] [llength $groups] \
+      [join [lmap group $groups { format %.1f [expr {[llength $group] > 1 ? [half_perimeter_of $group] : 0.0}] }]]]
+    foreach group $groups {
+      while {[$block findInst clock_leaf_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master clock_leaf_$index]
+      set x [mean [lmap iterm $group { lindex [location $iterm] 0 }]]
+      set y [mean [lmap iterm $group { lindex [location $iterm] 1 }]]
+      $buffer setLocation [dbu $x] [dbu $y]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set leaf [odb::dbNet_create $block clock_leaf_${index}_net]
+      $leaf setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+    }
+  }
+  close $handle
+}
+split_long_leaves 60.0 40.0 [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $reports/4_cts_leaves.txt
+detailed_placement
+estimate_parasitics -placement
+
 # trunk from a buffer beside the port to the taps
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_buffer [odb::dbInst_create $block $tap_master clock_root_buffer]

@@ -79,9 +79,10 @@ estimate_nets [touched_nets $pins]
 # The functional mode is repaired first with the test inputs held, as in
 # the route stage, and the shift paths then for hold with setup
 # violations allowed.
-repair_design -slew_margin 20 -cap_margin 20
+# margins as in the repair round, whose comment gives their reasons
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 17
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 $test_ports

@@ -41,9 +41,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_1_repair_start.spef
 }
 estimate_nets [touched_nets $pins]
-repair_design -slew_margin 20 -cap_margin 20
+# The slew margin covers the new routes: in top-route-4 the nets routed
+# again after this repair grew up to 38% over their extracted length
+# (test_mode's net from 180 to 261 um), and two repeater inputs ended at
+# 354 and 326 ps (limit 320). The hold margin of the functional mode covers
+# the input ports: with both corners loaded, the constraints' reference
+# register for the port budgets is another than with the fast corner alone,
+# and on top-route-4's final database its early arrival at the fast corner
+# was 342.5 ps against 330.6 ps, so that this session read the ports' hold
+# 12 ps better than sign-off does (scan_in[6]: +9.8 against -2.1 ps).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 17
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 $test_ports
