@@ -316,7 +316,11 @@ ungated registers 360 to 885 ps after the port, because it put the partitions an
 on a tree of their own and padded the registers' branches unevenly. The register sinks are
 therefore split into the five strips around the partitions (west, south, middle, north and east),
 each strip gets a tap buffer at the centre of its sinks, and the tree builder builds only the
-trees below the taps, below the clock gates and for ``pclk``. A buffer beside the port drives the
+trees below the taps, below the clock gates and for ``pclk``. The tree builder stops dividing a
+region below 16 sinks, which in the thin south spine left level-3 nets driving up to 19 registers
+over as much as 153 um; every tree net whose pins span more than 60 um therefore has its registers
+and gates cut into groups of at most 40 um, each on a buffer of its own at its centre. A buffer
+beside the port drives the
 trunk to the taps, and every clock gate and partition pin hangs on the trunk through a buffer of
 its own. The trunk's long branches get repeaters. Delay buffers then go in front of each tap,
 gate and partition until the mean arrival at its registers, counting a partition's insertion
