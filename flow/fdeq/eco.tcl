@@ -98,7 +98,9 @@ set share [check_change_share $changes $places 5.0]
 
 # routing
 set touched [llength [touched_nets $pins]]
-global_route_over_partitions -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+# with the route stage's order and layers, as in the repair round
+global_route_over_partitions -end_incremental -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $reports/7_eco_congestion.rpt
 place_fill $vts
 global_connect
 set violations_file $reports/7_eco_drc.rpt

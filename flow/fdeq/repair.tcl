@@ -65,8 +65,16 @@ check_legal_placement 5_1_repair
 set changes [instance_changes $places]
 
 # routing
+# Every net lost its wires above, so the incremental route lays out the
+# whole top again. It takes the route stage's order and layers: the worst
+# fifth of the nets first, on the layers of least resistance. Without them
+# the round of top-route-5 routed a repeater net that it had added to the
+# south spine's err_frame chain 128 of its 150 um on M2, the most resistive
+# layer, and setup at SS fell from -8.4 ps before the round to -49.8 ps
+# after it.
 set touched [llength [touched_nets $pins]]
-global_route_over_partitions -end_incremental -congestion_report_file $reports/5_1_repair_congestion.rpt
+global_route_over_partitions -end_incremental -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $reports/5_1_repair_congestion.rpt
 place_fill $vts
 global_connect
 set violations_file $reports/5_1_repair_drc.rpt
