@@ -39,3 +39,36 @@ proc block_obstruction_markers {file margin} {
   }
   return $added
 }
+
+# The markers that top-route-4 and top-route-5 left at u_part_2's west
+# edge sat at vias from M6 to M7: M7 runs over the partitions and is not
+# closed at their edges, and a via on an M7 track just outside or inside
+# the M6 keep-out put its M6 pad 17 nm from the keep-out (spacing and end
+# of line) or into it (short), at x 272.02 to 272.11 um. M7 is therefore
+# closed over each partition's west and east keep-out and the given band
+# outside it, for the partition's height, so that no such via lands there.
+# Returns the number of blockages added.
+proc close_m7_at_partition_edges {keepout band} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set die [$block getDieArea]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set reach [dbu [expr {$keepout + $band}]]
+    foreach {x0 x1} [list [expr {max([$die xMin], [$box xMin] - $reach)}] [$box xMin] \
+        [$box xMax] [expr {min([$die xMax], [$box xMax] + $reach)}]] {
+      if {$x1 > $x0} {
+        odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+        incr added
+      }
+    }
+  }
+  if {!$added} {
+    utl::error FLW 82 "no partition edge to close on M7"
+  }
+  return $added
+}
