@@ -270,8 +270,12 @@ estimate_parasitics -placement
 # registers' clock slew at the typical corner reached 71.7 ps (limit 60).
 # The register and gate pins of every tree net whose pins span more than
 # 60 um are therefore cut into groups of at most 40 um half perimeter, the
-# tree builder's cluster diameter, and each group hangs on a buffer of its
-# own at its centre, fed from the net.
+# tree builder's cluster diameter, and each group of two or more hangs on a
+# buffer of its own at its centre, fed from the net. A single register stays
+# on the net: on a buffer of its own, in_data_q[103]_reg, at the far west end
+# of the south spine, came out 43.8 and 52.4 ps after the mean arrival in
+# two routings of top-route-5 (budget 47.5 ps), as that buffer took the
+# slow slew of the long net ahead of it.
 proc half_perimeter_of {iterms} {
   set xs [lmap iterm $iterms { lindex [location $iterm] 0 }]
   set ys [lmap iterm $iterms { lindex [location $iterm] 1 }]
@@ -306,7 +310,7 @@ proc sink_groups {iterms limit} {
 proc split_long_leaves {net_limit group_limit master report} {
   set block [ord::get_db_block]
   set handle [open $report w]
-  puts $handle [format "%-48s %8s %5s %6s  %s" net "span um" sinks groups "group spans um"]
+  puts $handle [format "%-48s %8s %5s %6s %6s  %s" net "span um" sinks groups single "spans of the buffered groups, um"]
   set index 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -327,10 +331,17 @@ proc split_long_leaves {net_limit group_limit master report} {
       continue
     }
     set groups [sink_groups $sinks $group_limit]
-    puts $handle [format "%-48s %8.1f %5d %6d  %s" [$net getName] \
-      [half_perimeter_of [concat [list $driver] $sinks]] [llength $sinks] [llength $groups] \
-      [join [lmap group $groups { format %.1f [expr {[llength $group] > 1 ? [half_perimeter_of $group] : 0.0}] }]]]
+    set buffered {}
     foreach group $groups {
+      if {[llength $group] > 1} {
+        lappend buffered $group
+      }
+    }
+    puts $handle [format "%-48s %8.1f %5d %6d %6d  %s" [$net getName] \
+      [half_perimeter_of [concat [list $driver] $sinks]] [llength $sinks] [llength $buffered] \
+      [expr {[llength $groups] - [llength $buffered]}] \
+      [join [lmap group $buffered { format %.1f [half_perimeter_of $group] }]]]
+    foreach group $buffered {
       while {[$block findInst clock_leaf_$index] ne "NULL"} {
         incr index
       }
