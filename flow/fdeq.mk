@@ -6,7 +6,7 @@ fdeq_SDC = constraints/fdeq_func.sdc constraints/fdeq_shift.sdc
 fdeq_final_SOURCE = 5_1_repair.odb
 fdeq_place_INPUTS = flow/fdeq/post_route.tcl
 fdeq_route_INPUTS = flow/fdeq/post_route.tcl
-fdeq_repair_INPUTS = flow/fdeq/post_route.tcl flow/fdeq/markers.tcl
+fdeq_repair_INPUTS = flow/fdeq/post_route.tcl
 fdeq_eco_INPUTS = flow/fdeq/post_route.tcl
 
 # partition views, from its final database, and after the kit update

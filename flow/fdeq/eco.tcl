@@ -1,7 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/fdeq/post_route.tcl
-source flow/fdeq/markers.tcl
 
 # the partitions after their own ECO
 proc block_views {block} {
@@ -108,9 +107,7 @@ detailed_route -output_drc $violations_file \
   -save_guide_updates -droute_end_iter 30 -verbose 1
 set violations [congestion_markers $violations_file]
 
-# the markers' nets, routed once more from new guides, with the markers
-# at obstructions closed on their layer
-set blocked [block_obstruction_markers $violations_file 0.2]
+# the markers' nets, routed once more from new guides
 set rerouted [route_marker_nets $violations_file]
 set violations [congestion_markers $violations_file]
 if {$violations} {
@@ -174,7 +171,6 @@ add_to_summary $summary "instances changed" [format %.2f $share] "% (limit 5%)"
 add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
-add_to_summary $summary "blockages at markers" $blocked ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "routing violations" $violations ""
 save_layout_image $reports/7_eco.png

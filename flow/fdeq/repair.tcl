@@ -1,7 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/fdeq/post_route.tcl
-source flow/fdeq/markers.tcl
 
 # The route stage repairs on placement estimates, which miss the detours
 # of the routed spines and the hold that the routed clock gives the
@@ -36,9 +35,6 @@ if {[llength $trimmed]} {
 destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
-# M7 closed at the partitions' west and east edges: the floorplan's 0.1 um
-# keep-out and 0.15 um beyond it
-set closed [close_m7_at_partition_edges 0.1 0.15]
 global_route_over_partitions -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -84,7 +80,6 @@ global_connect
 set violations_file $reports/5_1_repair_drc.rpt
 detailed_route -output_drc $violations_file \
   -save_guide_updates -droute_end_iter 30 -verbose 1
-set blocked [block_obstruction_markers $violations_file 0.2]
 set rerouted [route_marker_nets $violations_file]
 set violations [congestion_markers $violations_file]
 if {$violations} {
@@ -117,8 +112,6 @@ dict for {kind count} $changes {
 add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
-add_to_summary $summary "M7 blockages at partition edges" $closed ""
-add_to_summary $summary "blockages at markers" $blocked ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "routing violations" $violations ""
 save_layout_image $reports/5_1_repair.png
