@@ -211,3 +211,36 @@ overflow, DRC the detailed router's count.
      - 289
      -
      - eco_top_3.rst
+   * - top-route-5a
+     - fdeq
+     - top from its placement: long clock leaves split, repair margins 17 ps (hold) and 30%
+       (slew); route, repair round, final, sign-off in its own folder (not recorded)
+     - -8.4 (route), -49.8 (repair)
+     - -67.7
+     - 11.5
+     - 0
+     - 0
+     - 4,487
+     - top_route_5.rst
+   * - top-route-5b
+     - fdeq
+     - repair round of top-route-5a again, with the route stage's critical-net order and
+       resistance-aware layers; sign-off in its own folder (not recorded)
+     - +14.7
+     - 0
+     - 2.9
+     - 0
+     - 8
+     - 4,487
+     - top_route_5.rst
+   * - top-route-5
+     - fdeq
+     - repair round of top-route-5a again with M7 closed at the partitions' edges and blocked
+       marker nets; final, GDS, sign-off run (recorded: SIGNOFF OPEN, 27 checks pass)
+     - +14.8
+     - 0
+     - 4.6
+     - 0
+     - 17
+     - 4,487
+     - top_route_5.rst

@@ -15,13 +15,18 @@ files.
 from an empty build folder at commit c869cfc in run top-route-3) and, after the late kit update, its
 ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF
 PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
-GDS. In run top-route-4 (commit bb44433: the partitions opened to the global router on M7 and a
-taller south spine) the router no longer detours, setup is met at every corner, and sign-off
-is SIGNOFF OPEN with 25 checks passing (drc among them; runs/top_route_4.rst), leaving hold (-1.5 ps on one scan input), slew on
-2 pins (354 ps), clock slew (71.7 ps at TT on 3 pins), port skew on one register (48.9 ps against
-47.5) and 1 routing marker open. The top's ECO on the updated kit is recorded on the top of
-top-route-3 (eco-top-2: SIGNOFF OPEN, 26 checks pass); the ECO of the top of top-route-4
-(eco-top-3) was stopped after detailed routing. Each miss is listed in `signoff/pending`.
+GDS. In run top-route-5 (flow of commit e9c13e9: the clock tree's long leaves split, wider repair
+margins, the repair round's route with the route stage's critical-net order) sign-off is SIGNOFF
+OPEN with 27 checks passing (runs/top_route_5.rst): setup, hold, slew and clock slew are met at
+every corner, and open are one port register 3.0 ps beyond the port skew budget (50.5 ps against
+47.5, in_data_q[103] at the far west end of the south spine) and 6 routing markers at u_part_0's
+west edge. The flow at the head of main differs from that run in two points that have not been
+run through to sign-off: the clock tree leaves a single register on its net (against the port
+skew), and the M7 closure at the partitions' edges, beside which the router left those markers,
+is out again.
+The top's ECO on the updated kit is recorded on the top of top-route-3 (eco-top-2: SIGNOFF OPEN,
+26 checks pass); no ECO of a later top has been run to its end. Each miss is listed in
+`signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -33,9 +38,10 @@ on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partitio
 sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
-from run top-route-4 (commit bb44433, the top rebuilt from its floorplan on the partition of
-top-route-3; `signoff run signoff/fdeq.toml --record` at commit 22f5660, whose flow files for the
-top are those of bb44433) or the run named, unless the flow's timer is named.
+from run top-route-5 (the top rebuilt from its placement with the flow of commit e9c13e9 on the
+partition of top-route-3; `signoff run signoff/fdeq.toml --record` in the landing that followed
+commit 965f8fe, whose flow differs as the status above says) or the run named, unless the flow's
+timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
@@ -54,18 +60,18 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | clock skew and latency, partition | | 33 ps, 279 ps at SS | part-route-3 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
-| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 38,446 routed (flow's count, fill and decap excluded) | top-route-4 |
-| full sign-off, top | SIGNOFF PASS | OPEN: 25 checks pass, drc among them; slack, electrical, clocks and routing open | top-route-4 |
-| setup at SS, top | 0 at 950 ps | met at every corner; +13.7 ps on the flow's timer (-88.5 ps in top-route-3) | top-route-4 |
-| hold, top | 0 | -1.5 ps at FF on scan_in[6] into u_part_3 | top-route-4 |
-| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 48.9 ps on 1 of 851 (in_data_q[103], on a 152 um leaf of the south tree); met in top-route-3 | top-route-4 |
-| slew, top | 320 ps (60 ps on clocks) | 354 ps on 2 pins (1.256 ns on 156 in top-route-3); clock 71.7 ps at TT on 3 pins | top-route-4 |
-| static IR drop, top | 1.5% | pass (0.92% on VSS, 0.47% on VDD in top-route-3) | top-route-4 |
-| power, top with partitions, workload | | 60.0 mW | top-route-4 |
-| routing violations, top | 0 | 1 marker (M6 short at u_part_2's west edge) | top-route-4 |
+| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 37,503 routed (flow's count, fill and decap excluded) | top-route-5 |
+| full sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass, drc among them; clocks (port skew) and routing open | top-route-5 |
+| setup at SS, top | 0 at 950 ps | +14.8 ps (met at every corner and mode) | top-route-5 |
+| hold, top | 0 | +4.6 ps at FF (-1.5 ps in top-route-4) | top-route-5 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 50.5 ps on 1 of 851 at SS (in_data_q[103], on a leaf buffer of its own at the far west end of the south spine); 30.8 ps at TT | top-route-5 |
+| slew, top | 320 ps (60 ps on clocks) | met; clock slew 30.0 ps at TT (71.7 ps in top-route-4) | top-route-5 |
+| static IR drop, top | 1.5% | 0.93% on VSS, 0.49% on VDD | top-route-5 |
+| power, top with partitions, workload | | 59.6 mW | top-route-5 |
+| routing violations, top | 0 | 6 markers in sign-off's count (17 in the router's), all at u_part_0's west edge | top-route-5 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
-| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.4% top | top-route-3 and top-route-4 (`scripts/cell_report.py`) |
+| SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (lower row), 6.48 um (upper row), 11.88 um (middle channel) | top-route-4 (`scripts/check_floorplan.py`) |
 
@@ -73,18 +79,17 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top (run top-route-4, runs/top_route_4.rst): hold -1.5 ps at FF on scan_in[6] into
-  u_part_3's chain; slew on 2 repeater inputs (354 and 326 ps); clock slew 71.7 ps at TT on 3
-  registers of the south tree, whose leaves drive 8 to 19 registers over 72 to 156 um, and the
-  same leaves put one port register 1.4 ps beyond the port skew budget; 1 routing marker (an M6
-  short at u_part_2's west edge). Sign-off: SIGNOFF OPEN, 25 checks pass. The detours of top-route-3 are gone: OpenROAD's global router gave the partitions'
-  BLOCK master no M7 capacity, so no wire could cross a partition in the global route; each
-  global route now types the master CORE for the call, and the south spine is 17.82 um high.
-  Next: the south strip's clock leaves (the tree builder's 40 um clusters do not reach these
-  registers, which hang on level-3 nets), hold to a wider margin on the scan inputs, and the
-  marker's net, in a closing round that routes every net again as the repair round does.
-- A closing round for these misses was tried and is not in the flow (runs/top_route_4.rst):
-  a wide rule on the long clock leaves brought `Rect Only` violations on M4 and M5.
+- The top (run top-route-5, runs/top_route_5.rst): port skew 50.5 ps at SS on in_data_q[103]
+  (budget 47.5 ps), which sat on a leaf buffer of its own at the far west end of the south
+  spine (43.8 and 52.4 ps in two other routings of the same tree); and 6 routing markers, via
+  stacks at u_part_0's west edge beside the M7 that the run closed at the partitions' edges.
+  Both are changed at the head of main (a single register stays on its net; the M7 closure is
+  out), and the whole top has not yet been run with those changes. Without the closure two
+  earlier rounds of the same run left 0 and 8 markers at u_part_2's west edge (M6 pads of vias
+  to M7 against the 0.1 um keep-out): the markers at the partitions' edges are not solved.
+- A closing round for top-route-4's misses was tried and is not in the flow
+  (runs/top_route_4.rst): a wide rule on the long clock leaves brought `Rect Only` violations on
+  M4 and M5. The leaves are now split by the tree stage instead.
 - The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
   and keeps its detours (setup -23.0 ps, slew on 109 pins, clock slew 74.9 ps, 1 marker). An ECO
   of the top of top-route-4 with the wide clock rule (eco-top-3, runs/eco_top_3.rst) ended its
@@ -92,10 +97,11 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   is out of the ECO script again.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final databases of top-route-4: the scan shift through every chain, the
-  reset simulation, the floorplan check and the cell report pass; flat timing meets setup and
-  misses hold by 4.0 ps at FF on the same scan input as sign-off.
-- `make signoff` has not run to its end in one piece; runs top-route-3 and top-route-4 took its
+- Project checks on the final database of top-route-5: the reset simulation and the cell report
+  pass, and the floorplan check passed on the same placement in top-route-4. The scan shift
+  through every chain was still running at this landing, and flat timing was not run on it (both
+  passed, or missed hold by 4.0 ps on one scan input, on top-route-4's database).
+- `make signoff` has not run to its end in one piece; runs top-route-3 to top-route-5 took its
   steps one at a time.
 
 ## RTL freeze
@@ -123,7 +129,7 @@ and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
 (`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
 (`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
 timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
-count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in runs top-route-3 and top-route-4). It
+count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in runs top-route-3 to top-route-5). It
 runs for hours. `build/` holds every result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
