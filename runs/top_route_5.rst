@@ -156,8 +156,8 @@ Against top-route-4, hold, slew and clock slew went from open to met.
 
 Project checks on this database: the reset simulation of the top finds no unknown control
 output (``scripts/reset_sim.py``), and the cell report counts 2.5% SLVT cells (738) and no SLVT
-sequential cell or clock gate (``scripts/cell_report.py``). The scan shift through every chain was started on it and had
-no result at the time of this record; flat timing was not run on it.
+sequential cell or clock gate (``scripts/cell_report.py``). The scan shift passes every chain (``scripts/scan_shift.py``: the
+top's 19 chains, 3,596 flip-flops). Flat timing was not run on it.
 
 After the run
 -------------

@@ -97,10 +97,10 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   is out of the ECO script again.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final database of top-route-5: the reset simulation and the cell report
-  pass, and the floorplan check passed on the same placement in top-route-4. The scan shift
-  through every chain was still running at this landing, and flat timing was not run on it (both
-  passed, or missed hold by 4.0 ps on one scan input, on top-route-4's database).
+- Project checks on the final database of top-route-5: the scan shift through every chain (19
+  chains, 3,596 flip-flops), the reset simulation and the cell report pass, and the floorplan
+  check passed on the same placement in top-route-4. Flat timing was not run on it (on
+  top-route-4's database it missed hold by 4.0 ps on one scan input).
 - `make signoff` has not run to its end in one piece; runs top-route-3 to top-route-5 took its
   steps one at a time.
 
