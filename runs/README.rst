@@ -244,3 +244,36 @@ overflow, DRC the detailed router's count.
      - 17
      - 4,487
      - top_route_5.rst
+   * - part-route-4
+     - fdeq_part
+     - rebuild from an empty build folder on a new machine (14 threads), GDS, views, sign-off run
+       (recorded: SIGNOFF PASS, the figures of part-route-3)
+     - +2.6
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 4,059
+     - top_route_6.rst
+   * - eco-part-3
+     - fdeq_part
+     - ECO on the updated kit of part-route-4 (3 threads), sign-off run (recorded: SIGNOFF PASS,
+       the figures of eco-part-2)
+     - +6.6
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 4,044
+     - top_route_6.rst
+   * - top-route-6
+     - fdeq
+     - top from synthesis on part-route-4, flow at 13b3795 (12 threads): route, repair round; final
+       stage and sign-off not run at the landing
+     - -8.8 (route)
+     - -15.6 (route)
+     - -2.4 at SS (route)
+     -
+     - 1 (route), 12 then 24 (repair round)
+     - 4,476 (route)
+     - top_route_6.rst

@@ -1,0 +1,104 @@
+Rebuild on a new machine, top route, sixth run
+==============================================
+
+The machine was replaced and the build folder started empty. Every level was rebuilt from the
+sources at commit 13b3795 (flow of commit d9fce98 for the tree and 965f8fe for the repair round:
+a single register stays on its leaf net, no M7 closure at the partitions' edges, no marker
+blockages).
+
+Partition (part-route-4, eco-part-3)
+------------------------------------
+
+``make fdeq_part-final fdeq_part-abstract`` with 14 threads:
+
+.. code-block:: text
+
+   stage      time      memory    cells     util    setup SS   hold FF
+   synthesis     21 s    0.2 GB    27,643
+   floorplan      8 s    0.6 GB
+   place        150 s    1.1 GB    29,319
+   cts           98 s    1.4 GB
+   route        972 s   14.7 GB
+   final         71 s    1.7 GB    32,446   59.8%   +2.6 ps    12.7 ps
+
+``signoff run signoff/fdeq_part.toml --record``: SIGNOFF PASS fdeq_part, 27 passed. Every figure
+that it records equals part-route-3's (setup +2.63 ps, hold +12.70 ps, 6.401 mW, 27,643 cells
+synthesized), and runs/signoff.csv was left unchanged by the record. The project checks on this
+partition pass: the scan shift through both chains (2 x 1,244 flip-flops, ``scripts/scan_shift.py``),
+the reset simulation of both levels (``scripts/reset_sim.py``), the cell report (9.1% SLVT, no
+SLVT flip-flop, latch or clock gate) and the floorplan check on ``3_place.odb`` (56.6%
+utilization after placement).
+
+``make fdeq_part-eco`` (3 threads, 4,351 s, 11.5 GB, beside the top's repair round): 1.78% of the
+instances changed by the project's count, no banned cell, no three-high AOI/OAI left.
+``signoff run signoff/fdeq_part_eco.toml --record`` (771 s, 7.0 GB): SIGNOFF PASS
+fdeq_part_eco, 29 passed, with eco-part-2's figures (setup +6.6 ps, hold +14.7 ps, 6.458 mW,
+2.15% changed by the command's count).
+
+Top (top-route-6)
+-----------------
+
+``make fdeq-final`` with 12 threads:
+
+.. code-block:: text
+
+   stage         time      memory    setup SS    hold      markers
+   synthesis       25 s     0.2 GB
+   floorplan      120 s     1.8 GB
+   place          523 s     2.3 GB
+   clock tree     184 s     2.7 GB    -99.9 ps    6.2 ps
+   route        4,338 s    38.5 GB     -8.8 ps   -2.4 ps (SS), +1.4 ps (FF)    1
+
+The tree stage split 20 long nets into 35 buffered groups and left 8 single registers on their
+nets (report ``4_cts_leaves.txt``), as in the trial tree of the previous run. The detailed router
+of the route stage went from 8,843 violations to 1 in 16 of its 30 iterations and kept that one:
+an M7 spacing miss between VSS and the clock net ``_04347__tree011005`` along 96 um of a strap
+(x 160.22 um, y 130.0 to 225.5 um). The route stage's peak of 38.5 GB is nearly twice
+top-route-5's 20.9 GB.
+
+Repair round
+~~~~~~~~~~~~
+
+The first repair round was killed by the machine's out-of-memory handler after 3,291 s at
+37.7 GB, in its detailed router's seventh iteration, with the partition's ECO (11 GB) beside it.
+It was started again at once with the partition's ECO marked as the first to go.
+
+The second repair round's detailed router went from 13,496 violations to 12 and kept 12 from its
+seventh iteration to its thirtieth:
+
+.. code-block:: text
+
+   net                        layer     where                                 kind
+   net13231                   M6        u_part_0 west edge, x 56.06 to 56.17   short, obstruction
+   net24308, net24310         M6        u_part_2 west edge, x 272.06 to 272.24 short, obstruction
+   net24283                   M6        u_part_2 west edge, x 272.06 to 272.11 short, obstruction
+   net24294                   M6        x 272.04 to 272.06, y 49.5             spacing, end of line
+   net24292                   M2 to M6  x 272.29 to 272.38, y 47.7 (inside     short, obstruction
+                                        u_part_2's outline)                    (5 markers)
+   _04347__tree011005 / VSS   M7        x 160.22, y 130.0 to 225.5            spacing
+
+All but the last lie at the partitions' west edges, the place of the earlier runs' markers, and
+all of those are on nets that the round made (net24xxx) or changed; the route stage, which routed
+the same placement before the round, left none there. The round then routed the 9 marker nets
+again (``route_marker_nets``): its first iteration ended with 371 violations and its second with
+about 30, each of its first iterations taking 12 to 14 minutes over the whole die.
+
+What lies at u_part_2's west edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the route stage's database (``5_route.odb``): u_part_2 stands at x 272.16 um (R0), and
+none of its pins lies within 2 um of its west edge between y 20 and 60 um. The rows of the
+channel west of it end at x 271.08 um (halo 1.08 um) with end caps, and against them, at x 269.8
+to 270.97 um, stand 15 long-wire repeaters (``wire*``, BUFx16f and BUFx12f, y 44.8 to 54.0 um)
+that the route stage's repair placed along the channel. Over a partition only M7 is open, and M7
+runs north and south; M8 carries no signal wire in this run. A net whose guide takes an M7
+track over the partition's edge must come down from it west of the M6 keep-out at x 272.06 um,
+and its vias there are what the markers of this and the earlier runs name.
+
+Which nets meet it: the markers of the repair rounds lie on nets that the round made or changed,
+whose guides come from the round's incremental global route, while every other net keeps the
+route stage's guides. In top-route-6 the route stage's own global route left no marker at the
+edges; in top-route-5 it left 2 (net12604 at u_part_2). The repair rounds left 0, 8, 17 and 12.
+A full global route in the repair round, in place of the incremental one, would give the
+round's nets their guides from the same route as the others (the round removes every signal
+wire, so the detailed router's time does not change); it has not been tried.

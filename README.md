@@ -12,18 +12,22 @@ files.
 
 **Status: not signed off.** The partition `fdeq_part` is signed off on the original kit
 (`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, run part-route-3, rebuilt with the same figures
-from an empty build folder at commit c869cfc in run top-route-3) and, after the late kit update, its
-ECO database is signed off on the updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF
-PASS, 29 checks, runs eco-part-2 and top-route-3). The top `fdeq` is routed, filled and streamed to
-GDS. In run top-route-5 (flow of commit e9c13e9: the clock tree's long leaves split, wider repair
-margins, the repair round's route with the route stage's critical-net order) sign-off is SIGNOFF
-OPEN with 27 checks passing (runs/top_route_5.rst): setup, hold, slew and clock slew are met at
-every corner, and open are one port register 3.0 ps beyond the port skew budget (50.5 ps against
-47.5, in_data_q[103] at the far west end of the south spine) and 6 routing markers at u_part_0's
-west edge. The flow at the head of main differs from that run in two points that have not been
-run through to sign-off: the clock tree leaves a single register on its net (against the port
-skew), and the M7 closure at the partitions' edges, beside which the router left those markers,
-is out again.
+from an empty build folder at commit c869cfc in run top-route-3 and again on a new machine at commit
+13b3795 in run part-route-4) and, after the late kit update, its ECO database is signed off on the
+updated kit (`signoff run signoff/fdeq_part_eco.toml`: SIGNOFF PASS, 29 checks, runs eco-part-2,
+top-route-3 and eco-part-3). The top `fdeq` is routed, filled and streamed to GDS. In run
+top-route-5 (flow of commit e9c13e9: the clock tree's long leaves split, wider repair margins, the
+repair round's route with the route stage's critical-net order) sign-off is SIGNOFF OPEN with 27
+checks passing (runs/top_route_5.rst): setup, hold, slew and clock slew are met at every corner,
+and open are one port register 3.0 ps beyond the port skew budget (50.5 ps against 47.5,
+in_data_q[103] at the far west end of the south spine) and 6 routing markers at u_part_0's west
+edge. The flow at the head of main (a single register stays on its leaf net, no M7 closure at the
+partitions' edges) was run on a new machine from an empty build folder as top-route-6
+(runs/top_route_6.rst): its route stage left 1 marker (setup -8.8 ps and hold -2.4 ps at SS
+before the repair round); the repair round's detailed router left 12 markers, 11 of them at the
+partitions' west edges on nets that the round made or changed, and its rerouting of the marker
+nets raised them to 24. That run had not reached sign-off at this landing. The markers at the
+partitions' edges are the top's main open item.
 The top's ECO on the updated kit is recorded on the top of top-route-3 (eco-top-2: SIGNOFF OPEN,
 26 checks pass); no ECO of a later top has been run to its end. Each miss is listed in
 `signoff/pending`.
@@ -37,7 +41,8 @@ Function figures come from `signoff run signoff/fdeq.toml --only lock,design,ben
 on the RTL of commit 7e4ba28 (the CI run of that commit gave the same). Partition figures are the
 sign-off command's own from run part-route-3 (the partition's RTL and flow are unchanged since
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
-for byte). ECO figures are the command's own on the updated kit. Top figures are the command's own
+for byte; part-route-4, built from an empty build folder on a new machine at commit 13b3795, recorded
+the same figures). ECO figures are the command's own on the updated kit. Top figures are the command's own
 from run top-route-5 (the top rebuilt from its placement with the flow of commit e9c13e9 on the
 partition of top-route-3; `signoff run signoff/fdeq.toml --record` in the landing that followed
 commit 965f8fe, whose flow differs as the status above says) or the run named, unless the flow's
@@ -69,7 +74,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | static IR drop, top | 1.5% | 0.93% on VSS, 0.49% on VDD | top-route-5 |
 | power, top with partitions, workload | | 59.6 mW | top-route-5 |
 | routing violations, top | 0 | 6 markers in sign-off's count (17 in the router's), all at u_part_0's west edge | top-route-5 |
-| ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2 |
+| ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2, eco-part-3 (same figures) |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
@@ -84,9 +89,16 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   spine (43.8 and 52.4 ps in two other routings of the same tree); and 6 routing markers, via
   stacks at u_part_0's west edge beside the M7 that the run closed at the partitions' edges.
   Both are changed at the head of main (a single register stays on its net; the M7 closure is
-  out), and the whole top has not yet been run with those changes. Without the closure two
-  earlier rounds of the same run left 0 and 8 markers at u_part_2's west edge (M6 pads of vias
-  to M7 against the 0.1 um keep-out): the markers at the partitions' edges are not solved.
+  out). Without the closure two earlier rounds of the same run left 0 and 8 markers at u_part_2's
+  west edge (M6 pads of vias to M7 against the 0.1 um keep-out): the markers at the partitions'
+  edges are not solved.
+- Run top-route-6 (runs/top_route_6.rst), the head's flow from an empty build folder: the route
+  stage left 1 marker (an M7 spacing miss of a clock net to a VSS strap), the repair round's
+  detailed router 12 (11 at the west edges of u_part_0 and u_part_2: M6 shorts with the keep-out
+  and one via stack from M2 to M6 inside u_part_2's outline, all on nets that the round made or
+  changed), and its rerouting of the marker nets 24. Its final stage and sign-off had not run at
+  this landing. The route stage and the repair round each peak at about 38 GB: with an 11 GB job
+  beside it, the first repair round was killed by the machine's out-of-memory handler.
 - A closing round for top-route-4's misses was tried and is not in the flow
   (runs/top_route_4.rst): a wide rule on the long clock leaves brought `Rect Only` violations on
   M4 and M5. The leaves are now split by the tree stage instead.
@@ -129,8 +141,10 @@ and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
 (`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
 (`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
 timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
-count (`THREADS`: 8 for the recorded runs of the partition, 12 for the top in runs top-route-3 to top-route-5). It
-runs for hours. `build/` holds every result and is not committed.
+count (`THREADS`: 8 for the recorded runs of the partition, whose figures 14 threads repeated in
+part-route-4, and 12 for the top in runs top-route-3 to top-route-6). It runs for hours, and the
+top's route stage and repair round each take about 38 GB at their peak (top-route-6), so nothing
+large may run beside them on a 48 GB machine. `build/` holds every result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
 sign-off), Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform
