@@ -268,12 +268,13 @@ overflow, DRC the detailed router's count.
      - top_route_6.rst
    * - top-route-6
      - fdeq
-     - top from synthesis on part-route-4, flow at 13b3795 (12 threads): route, repair round; final
-       stage and sign-off not run at the landing
-     - -8.8 (route)
-     - -15.6 (route)
-     - -2.4 at SS (route)
-     -
-     - 1 (route), 12 then 24 (repair round)
-     - 4,476 (route)
+     - top from synthesis on part-route-4, flow at 13b3795 (12 threads): route, repair round,
+       final, GDS, sign-off run (recorded: SIGNOFF FAIL, 27 checks pass; electrical failed, routing
+       open)
+     - -8.8 (route), +17.2 (repair)
+     - 0
+     - 15.9
+     - 0
+     - 1 (route), 12 (repair round)
+     - 4,528
      - top_route_6.rst

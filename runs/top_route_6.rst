@@ -79,9 +79,31 @@ seventh iteration to its thirtieth:
 
 All but the last lie at the partitions' west edges, the place of the earlier runs' markers, and
 all of those are on nets that the round made (net24xxx) or changed; the route stage, which routed
-the same placement before the round, left none there. The round then routed the 9 marker nets
-again (``route_marker_nets``): its first iteration ended with 371 violations and its second with
-about 30, each of its first iterations taking 12 to 14 minutes over the whole die.
+the same placement before the round, left none there. The round then routed the 7 marker nets
+again (``route_marker_nets``): its first iteration ended with 371 violations, its second with 30,
+and from its third on it kept 24, each of its first iterations taking 12 to 14 minutes over the
+whole die. The 24 are the 12 above at the same places, each written twice in the report
+(``5_1_repair_drc.rpt``); the second routing of the marker nets gained nothing and cost about
+45 minutes, as in top-route-5b (4 markers before it, 8 after).
+
+The round took 7,772 s in all (38.5 GB peak) and the final stage 251 s. From the round's report
+(flow's timer, both corners in one session, extracted parasitics):
+
+.. code-block:: text
+
+   corner     setup ps     tns ps  failing    hold ps
+   slow          +17.2        0.0        0      +23.6
+   fast         +243.5        0.0        0      +15.9
+
+   instances added / removed / resized   393 / 11 / 31
+   nets changed                          687
+   standard cells                        38,125 (fill and decap aside), 4,527.5 um2, 53.7%
+   SLVT cells                            737
+
+The project checks on the final database: the cell report (``scripts/cell_report.py``) counts
+2.5% SLVT cells and no SLVT flip-flop, latch or clock gate, and the floorplan check
+(``scripts/check_floorplan.py`` on ``3_place.odb``) passes: channels 9.94, 6.48 and 11.88 um,
+all 19 chains from scan_in to scan_out on one clock with no synchronizer stage.
 
 What lies at u_part_2's west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,3 +124,35 @@ edges; in top-route-5 it left 2 (net12604 at u_part_2). The repair rounds left 0
 A full global route in the repair round, in place of the incremental one, would give the
 round's nets their guides from the same route as the others (the round removes every signal
 wire, so the detailed router's time does not change); it has not been tried.
+
+Sign-off
+--------
+
+``signoff run signoff/fdeq.toml --record`` on the final database (39 minutes, beside the flat
+timing and a trial repair round):
+
+.. code-block:: text
+
+   setup, every corner and mode      met, +17.2 ps at SS (func)
+   hold                              met, +15.9 ps at FF, +23.6 ps at SS
+   clocks                            met: port registers 22.4 ps from the mean (limit 47.5;
+                                     50.5 ps in top-route-5), clock slew 56.5 ps (limit 60),
+                                     skew 93.3 ps, latency 495.7 ps
+   electrical                        fail: 4 pins over 320 ps at SS, worst wire15622/A 348.1 ps,
+                                     g_lane[4].u_spine_in.part_err_data[30]_reg/SI 324.2 ps
+   routing                           12 markers (as the router's report)
+   ir                                0.97% (6.76 mV)
+   power                             59.6 mW
+   drc (2,088 s), lvs, equiv, rtl,   pass
+   gatesim, bench, coverage,
+   mutants and the rest
+
+   SIGNOFF FAIL fdeq (not signed off): 27 passed; failed: electrical; open: routing
+
+The electrical miss was not in ``signoff/pending`` when the run started; its row was added
+during the run, and the run read the list as it stood at its start. The single register that
+stays on its leaf net brought the port registers from 50.5 to 22.4 ps.
+
+Flat timing across the hierarchy (``scripts/flat_timing.py``, 329 s, 3.4 GB): all 12 items pass;
+func SS setup +9.8 ps, func SS hold +12.9 ps, func FF hold +12.3 ps, shift SS hold +12.9 ps,
+shift FF hold +13.9 ps. The scan shift was not run on this run's netlists.

@@ -23,11 +23,14 @@ and open are one port register 3.0 ps beyond the port skew budget (50.5 ps again
 in_data_q[103] at the far west end of the south spine) and 6 routing markers at u_part_0's west
 edge. The flow at the head of main (a single register stays on its leaf net, no M7 closure at the
 partitions' edges) was run on a new machine from an empty build folder as top-route-6
-(runs/top_route_6.rst): its route stage left 1 marker (setup -8.8 ps and hold -2.4 ps at SS
-before the repair round); the repair round's detailed router left 12 markers, 11 of them at the
-partitions' west edges on nets that the round made or changed, and its rerouting of the marker
-nets raised them to 24. That run had not reached sign-off at this landing. The markers at the
-partitions' edges are the top's main open item.
+(runs/top_route_6.rst). Its recorded sign-off (`signoff run signoff/fdeq.toml --record`) is
+SIGNOFF FAIL with 27 checks passing, drc among them: clocks, setup (+17.2 ps) and hold (+15.9 ps)
+are met at every corner and mode, the port registers within their budget (22.4 ps against
+47.5), and flat timing across the hierarchy is met in both modes at SS and FF; failed is slew on
+4 pins (348 ps on the worst, limit 320), whose row was added to `signoff/pending` only after the
+run had started, and open are 12 routing markers, 11 of them at the partitions' west edges on nets
+that the repair round made or changed. The markers at the partitions' edges are the top's main
+open item.
 The top's ECO on the updated kit is recorded on the top of top-route-3 (eco-top-2: SIGNOFF OPEN,
 26 checks pass); no ECO of a later top has been run to its end. Each miss is listed in
 `signoff/pending`.
@@ -66,14 +69,14 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
 | top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 37,503 routed (flow's count, fill and decap excluded) | top-route-5 |
-| full sign-off, top | SIGNOFF PASS | OPEN: 27 checks pass, drc among them; clocks (port skew) and routing open | top-route-5 |
-| setup at SS, top | 0 at 950 ps | +14.8 ps (met at every corner and mode) | top-route-5 |
-| hold, top | 0 | +4.6 ps at FF (-1.5 ps in top-route-4) | top-route-5 |
-| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 50.5 ps on 1 of 851 at SS (in_data_q[103], on a leaf buffer of its own at the far west end of the south spine); 30.8 ps at TT | top-route-5 |
-| slew, top | 320 ps (60 ps on clocks) | met; clock slew 30.0 ps at TT (71.7 ps in top-route-4) | top-route-5 |
-| static IR drop, top | 1.5% | 0.93% on VSS, 0.49% on VDD | top-route-5 |
-| power, top with partitions, workload | | 59.6 mW | top-route-5 |
-| routing violations, top | 0 | 6 markers in sign-off's count (17 in the router's), all at u_part_0's west edge | top-route-5 |
+| full sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, drc among them; electrical failed (4 pins, row added after the run started), routing open | top-route-6 |
+| setup at SS, top | 0 at 950 ps | +17.2 ps (met at every corner and mode) | top-route-6 |
+| hold, top | 0 | +15.9 ps at FF | top-route-6 |
+| port registers against the mean clock arrival, top | 47.5 ps (5% of the period) | 22.4 ps (50.5 ps in top-route-5) | top-route-6 |
+| slew, top | 320 ps (60 ps on clocks) | 4 pins over at SS, worst 348.1 ps; clock slew 56.5 ps | top-route-6 |
+| static IR drop, top | 1.5% | 0.97% | top-route-6 |
+| power, top with partitions, workload | | 59.6 mW | top-route-6 |
+| routing violations, top | 0 | 12 markers, 11 at the west edges of u_part_0 and u_part_2 | top-route-6 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2, eco-part-3 (same figures) |
 | ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
