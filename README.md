@@ -87,21 +87,19 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top (run top-route-5, runs/top_route_5.rst): port skew 50.5 ps at SS on in_data_q[103]
-  (budget 47.5 ps), which sat on a leaf buffer of its own at the far west end of the south
-  spine (43.8 and 52.4 ps in two other routings of the same tree); and 6 routing markers, via
-  stacks at u_part_0's west edge beside the M7 that the run closed at the partitions' edges.
-  Both are changed at the head of main (a single register stays on its net; the M7 closure is
-  out). Without the closure two earlier rounds of the same run left 0 and 8 markers at u_part_2's
-  west edge (M6 pads of vias to M7 against the 0.1 um keep-out): the markers at the partitions'
-  edges are not solved.
-- Run top-route-6 (runs/top_route_6.rst), the head's flow from an empty build folder: the route
-  stage left 1 marker (an M7 spacing miss of a clock net to a VSS strap), the repair round's
-  detailed router 12 (11 at the west edges of u_part_0 and u_part_2: M6 shorts with the keep-out
-  and one via stack from M2 to M6 inside u_part_2's outline, all on nets that the round made or
-  changed), and its rerouting of the marker nets 24. Its final stage and sign-off had not run at
-  this landing. The route stage and the repair round each peak at about 38 GB: with an 11 GB job
-  beside it, the first repair round was killed by the machine's out-of-memory handler.
+- The top (run top-route-6, runs/top_route_6.rst): 12 routing markers. The route stage left 1
+  (an M7 spacing miss of a clock net to a VSS strap); the repair round's detailed router left 12,
+  11 at the west edges of u_part_0 and u_part_2 (M6 shorts and spacing with the keep-out, and
+  one via stack from M2 to M6 inside u_part_2's outline), all on nets that the round made or
+  changed, and its second routing of the marker nets left the same 12. Earlier rounds at these
+  edges left 0, 8 and 17 (top-route-5). The markers at the partitions' edges are not solved; a
+  full global route in the repair round, in place of the incremental one, has not been tried to
+  its end.
+- The top's slew: 4 pins over 320 ps at SS in top-route-6 (worst wire15622/A, 348.1 ps), on nets
+  that the repair round routed again after repairing them. The run's recorded verdict is FAIL
+  because that row was added to `signoff/pending` only after the run had started.
+- The route stage and the repair round of the top each peak at about 38 GB: with an 11 GB job
+  beside it, top-route-6's first repair round was killed by the machine's out-of-memory handler.
 - A closing round for top-route-4's misses was tried and is not in the flow
   (runs/top_route_4.rst): a wide rule on the long clock leaves brought `Rect Only` violations on
   M4 and M5. The leaves are now split by the tree stage instead.
@@ -112,10 +110,9 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   is out of the ECO script again.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final database of top-route-5: the scan shift through every chain (19
-  chains, 3,596 flip-flops), the reset simulation and the cell report pass, and the floorplan
-  check passed on the same placement in top-route-4. Flat timing was not run on it (on
-  top-route-4's database it missed hold by 4.0 ps on one scan input).
+- Project checks on the final database of top-route-6: flat timing across the hierarchy (12
+  items, both modes at SS and FF), the reset simulation, the cell report and the floorplan check
+  pass; the scan shift was not run on its netlists (it passed every chain of top-route-5's).
 - `make signoff` has not run to its end in one piece; runs top-route-3 to top-route-5 took its
   steps one at a time.
 
