@@ -46,10 +46,9 @@ sign-off command's own from run part-route-3 (the partition's RTL and flow are u
 commit 880b19e, and `make signoff` from a clean checkout of f11ff5a rebuilt its DEF and views byte
 for byte; part-route-4, built from an empty build folder on a new machine at commit 13b3795, recorded
 the same figures). ECO figures are the command's own on the updated kit. Top figures are the command's own
-from run top-route-5 (the top rebuilt from its placement with the flow of commit e9c13e9 on the
-partition of top-route-3; `signoff run signoff/fdeq.toml --record` in the landing that followed
-commit 965f8fe, whose flow differs as the status above says) or the run named, unless the flow's
-timer is named.
+from run top-route-6 (the top built from synthesis with the flow of commit 13b3795 on the
+partition of part-route-4; `signoff run signoff/fdeq.toml --record` in the landing that followed
+commit 485953f) or the run named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
