@@ -67,7 +67,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | clock skew and latency, partition | | 33 ps, 279 ps at SS | part-route-3 |
 | partition cells at UPDATE_FRAMES = 4 | about 28,000 | 27,643 synthesized, 32,446 routed (fill excluded) | part-route-3 |
 | partition utilization | 54% | 54% at floorplan, 59.8% routed | part-route-3 |
-| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 37,503 routed (flow's count, fill and decap excluded) | top-route-5 |
+| top's own cells | about 14,000 | 15,741 synthesized (lanes kept apart), 38,125 routed (flow's count, fill and decap excluded) | top-route-6 |
 | full sign-off, top | SIGNOFF PASS | FAIL: 27 checks pass, drc among them; electrical failed (4 pins, row added after the run started), routing open | top-route-6 |
 | setup at SS, top | 0 at 950 ps | +17.2 ps (met at every corner and mode) | top-route-6 |
 | hold, top | 0 | +15.9 ps at FF | top-route-6 |
@@ -112,7 +112,7 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
 - Project checks on the final database of top-route-6: flat timing across the hierarchy (12
   items, both modes at SS and FF), the reset simulation, the cell report and the floorplan check
   pass; the scan shift was not run on its netlists (it passed every chain of top-route-5's).
-- `make signoff` has not run to its end in one piece; runs top-route-3 to top-route-5 took its
+- `make signoff` has not run to its end in one piece; runs top-route-3 to top-route-6 took its
   steps one at a time.
 
 ## RTL freeze
