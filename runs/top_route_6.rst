@@ -156,3 +156,69 @@ stays on its leaf net brought the port registers from 50.5 to 22.4 ps.
 Flat timing across the hierarchy (``scripts/flat_timing.py``, 329 s, 3.4 GB): all 12 items pass;
 func SS setup +9.8 ps, func SS hold +12.9 ps, func FF hold +12.3 ps, shift SS hold +12.9 ps,
 shift FF hold +13.9 ps. The scan shift was not run on this run's netlists.
+
+Trial repair round with a full global route (after the landing of top-route-6)
+------------------------------------------------------------------------------
+
+The repair round was run again on top-route-6's ``5_route.odb`` in a folder of its own (12 threads),
+with two changes: a full global route of the whole top in place of the incremental one (the round
+takes every signal wire off in any case), and no second routing of the marker nets. It took
+4,502 s (7,772 s for the recorded round) at 38.3 GB:
+
+.. code-block:: text
+
+   detailed router, violations by iteration
+   recorded round   13,496  2,415  1,569  82  49  49  14  12 ... 12   (then 24 after the reroute)
+   trial round       9,447  2,127  1,422 162  31   9   9   8 ... 6
+
+   corner     setup ps     tns ps  failing    hold ps
+   slow           -1.4       -1.4        1      +10.6
+   fast         +241.9        0.0        0      +12.5
+
+Its 6 markers: one via stack from M2 to M6 of net24302 inside u_part_2's outline (x 272.33 to
+272.43 um, y 43.5 um; 5 markers), and the M7 spacing of ``_04347__tree011005`` to the VSS strap
+at x 160.22 um that the route stage and the recorded round also left. No M6 marker at the
+keep-outs remains.
+
+net24302 runs from a repeater that the round added (wire24304, BUFx16f at x 269.8 to 271.0 um,
+y 40.8 um, against the channel's end caps west of u_part_2) to three loads on the south spine (y
+13 to 17 um). Its stack stands on an M7 track 0.2 um inside u_part_2: with the top's signals
+limited to M7 and M7 running north and south, an M7 track over a partition can be reached
+legally only at the partition's north or south edge, yet the global router's cell at the edge
+(0.57 um wide, x 271.89 to 272.46 um here) holds both M7 tracks over the partition and open M2
+to M6 outside it, so a guide may change layers there. The M7 closure of top-route-5 ended
+0.15 um inside the edge, and the router took the next track (x 56.29 to 56.35 um at u_part_0,
+edge at 56.16). Closing M7 from the keep-out to the first global-route cell boundary inside each
+partition's west and east edges would leave the edge cells only M7 tracks that lie outside the
+partition; this has not been tried.
+
+Sign-off of the trial (``signoff run signoff/fdeq.toml`` in a clone whose build folder holds the
+trial's final database, not recorded): setup -1.4 ps at SS on 1 of 8,497 endpoints
+(u_sequencer.accept_event_reg to accepted_count[31]_reg), hold met; slew 5 pins over at SS, worst
+g_lane[4].u_spine_in.part_tap_wdata[31]_reg/D 361.3 ps and wire13112/A 353.3 ps; routing the 6
+markers above; clocks, ir, power, lvs, gatesim and the rest pass (drc not finished when read).
+The slew misses of both rounds sit on nets that the round routed again after repairing them on
+their earlier extracted length.
+
+A second trial, with M7 also closed inside each partition's west and east edges up to the first
+global-route cell boundary (0.1 to 0.6 um), was started on the same database.
+
+Second trial: M7 closed inside the partitions' edges (not landed)
+-----------------------------------------------------------------
+
+The repair round with the full global route, no marker reroute, and M7 closed inside each
+partition's west and east edges up to the first global-route cell boundary (``M7 closed in
+u_part_2: 272.16 to 272.46 and 369.93 to 370.224 um`` and the like for all eight), on
+top-route-6's ``5_route.odb`` (12 threads): 3,492 s, 23.5 GB peak. The detailed router went
+8,873, 1,944, 1,279, 71, 19, 6, 6, 0 and ended with no violation:
+
+.. code-block:: text
+
+   corner     setup ps     tns ps  failing    hold ps
+   slow           +9.0        0.0        0      +10.6
+   fast         +243.8        0.0        0      +10.1
+
+   routing violations                      0
+
+Its final stage and sign-off have not been run. The flow change is flow/fdeq/repair.tcl as the
+trial ran it (``close_m7_inside_partition_edges``).
