@@ -36,18 +36,22 @@ proc close_m7_inside_partition_edges {} {
 # the slew of the whole wire ahead of it. In_data_q[103]_reg, 84 um west of
 # its driver on a 141 um net that also feeds two leaf buffers, reached
 # 56.5 ps at the typical corner in top-route-6 and 67.1 ps (limit 60) after
-# a full global route of the same placement, which laid the same net again
-# with more coupling. Such nets get twice the width and spacing on M4 to M7,
-# which halves their resistance; registers stay on them, since on a buffer of
-# their own they came out late against the port budget (see the clock
-# stage).
-proc widen_far_register_clock_nets {distance report} {
+# a full global route of the same placement laid the same net again, on the
+# same layers (M6 for 134 um in both). Registers stay on such nets, since on
+# a buffer of their own they came out late against the port budget (see the
+# clock stage). The nets' drivers become the kit's strongest buffer, which
+# took the pin from 77.7 to 67.3 ps at SS on the trial's parasitics, and the
+# nets keep twice the spacing on M4 to M7 from their neighbours. A rule of
+# twice the width broke the kit's rectangle-only rule on M4 to M6 in
+# eco-top-3 (runs/eco_top_3.rst), so the width stays.
+proc strengthen_far_register_clock_nets {distance master_name report} {
   set block [ord::get_db_block]
-  create_ndr -name clock_far_register -width {M4:M7 *2} -spacing {M4:M7 *2}
+  set master [[ord::get_db] findMaster $master_name]
+  create_ndr -name clock_far_register -spacing {M4:M7 *2}
   set rule [$block findNonDefaultRule clock_far_register]
   set handle [open $report w]
-  puts $handle [format "%-48s %12s  %s" net "farthest um" register]
-  set widened 0
+  puts $handle [format "%-48s %-40s %12s  %s" net driver "farthest um" register]
+  set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -70,14 +74,20 @@ proc widen_far_register_clock_nets {distance report} {
         set far [[$iterm getInst] getName]
       }
     }
-    if {$farthest > $distance} {
-      $net setNonDefaultRule $rule
-      puts $handle [format "%-48s %12.1f  %s" [$net getName] $farthest $far]
-      incr widened
+    if {$farthest <= $distance} {
+      continue
     }
+    $net setNonDefaultRule $rule
+    set inst [$driver getInst]
+    if {[is_clock_buffer $inst] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $master
+    }
+    puts $handle [format "%-48s %-40s %12.1f  %s" [$net getName] \
+      "[$inst getName] [[$inst getMaster] getName]" $farthest $far]
+    incr count
   }
   close $handle
-  return $widened
+  return $count
 }
 
 # The route stage repairs on placement estimates, which miss the detours
@@ -114,7 +124,7 @@ destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
 set closed [close_m7_inside_partition_edges]
-set widened [widen_far_register_clock_nets 60.0 $reports/5_1_repair_clock_ndr.txt]
+set strengthened [strengthen_far_register_clock_nets 60.0 BUFx24_ASAP7_75t_L $reports/5_1_repair_far_registers.txt]
 
 # slew and capacitance
 # The global route below lays out every net again and may put any long net
@@ -213,7 +223,7 @@ dict for {kind count} $changes {
 add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
-add_to_summary $summary "clock nets widened for far registers" $widened ""
+add_to_summary $summary "clock nets to far registers strengthened" $strengthened ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "routing violations" $violations ""
 save_layout_image $reports/5_1_repair.png
