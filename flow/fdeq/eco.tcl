@@ -58,7 +58,6 @@ if {[llength $trimmed]} {
 destroy_signal_wires
 set dead [remove_dead_buffers]
 remove_fillers
-global_route_over_partitions -start_incremental
 
 # banned cells
 set replaced [replace_banned_cells $banned [concat [kit_dont_use $vts] $banned] 50 \
@@ -68,7 +67,16 @@ if {[dict size $left]} {
   utl::error FLW 64 "banned cells remain after the replacement: $left"
 }
 
-# parasitics for the repair
+# slew and capacitance, with every net estimated at M2's resistance and
+# capacitance, since the global route below lays out every net again, as in
+# the repair round, whose comment gives the reasons and the margins
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+
+# parasitics for the timing repair
+source $kit_eco/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco_start.spef
@@ -80,7 +88,6 @@ estimate_nets [touched_nets $pins]
 # the route stage, and the shift paths then for hold with setup
 # violations allowed.
 # margins as in the repair round, whose comment gives their reasons
-repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 17
 unset_case_analysis $test_ports
@@ -97,18 +104,18 @@ set share [check_change_share $changes $places 5.0]
 
 # routing
 set touched [llength [touched_nets $pins]]
-# with the route stage's order and layers, as in the repair round
-global_route_over_partitions -end_incremental -resistance_aware -critical_nets_percentage 20 \
-  -congestion_report_file $reports/7_eco_congestion.rpt
+# a full global route with the route stage's order and layers, as in the
+# repair round; the M7 closures inside the partitions' edges and the clock
+# nets' rule come with the database from the repair round
+global_route_over_partitions -congestion_iterations 50 -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $reports/7_eco_congestion.rpt -verbose
 place_fill $vts
 global_connect
 set violations_file $reports/7_eco_drc.rpt
 detailed_route -output_drc $violations_file \
   -save_guide_updates -droute_end_iter 30 -verbose 1
-set violations [congestion_markers $violations_file]
-
-# the markers' nets, routed once more from new guides
-set rerouted [route_marker_nets $violations_file]
+# no second routing of the markers' nets, as in the repair round
+set rerouted {}
 set violations [congestion_markers $violations_file]
 if {$violations} {
   utl::warn FLW 66 "$violations routing violations remain, see $violations_file"
