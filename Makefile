@@ -23,6 +23,7 @@ STAGES := \
   cts:4_cts:clock:3_place.odb \
   route:5_route:route:4_cts.odb \
   repair:5_1_repair:repair:5_route.odb \
+  close:5_2_close:close:5_1_repair.odb \
   final:6_final:final:5_route.odb
 
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)

@@ -2,11 +2,13 @@ LEVELS += fdeq
 fdeq_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 fdeq_SDC = constraints/fdeq_func.sdc constraints/fdeq_shift.sdc
 
-# a repair round on the routed database between the route and final stages
-fdeq_final_SOURCE = 5_1_repair.odb
+# a repair round on the routed database and a closing stage of flavour
+# swaps between the route and final stages
+fdeq_final_SOURCE = 5_2_close.odb
 fdeq_place_INPUTS = flow/fdeq/post_route.tcl
 fdeq_route_INPUTS = flow/fdeq/post_route.tcl
 fdeq_repair_INPUTS = flow/fdeq/post_route.tcl
+fdeq_close_INPUTS = flow/fdeq/post_route.tcl flow/lib/eco.tcl
 fdeq_eco_INPUTS = flow/fdeq/post_route.tcl
 
 # partition views, from its final database, and after the kit update

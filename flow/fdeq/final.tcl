@@ -1,6 +1,6 @@
 source flow/lib/openroad.tcl
 
-load_stage 5_1_repair {slow fast}
+load_stage 5_2_close {slow fast}
 read_block_liberty {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
