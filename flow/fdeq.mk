@@ -8,7 +8,7 @@ fdeq_final_SOURCE = 5_2_close.odb
 fdeq_place_INPUTS = flow/fdeq/post_route.tcl
 fdeq_route_INPUTS = flow/fdeq/post_route.tcl
 fdeq_repair_INPUTS = flow/fdeq/post_route.tcl
-fdeq_close_INPUTS = flow/fdeq/post_route.tcl flow/lib/eco.tcl
+fdeq_close_INPUTS = flow/fdeq/post_route.tcl flow/lib/eco.tcl flow/lib/swap.tcl
 fdeq_eco_INPUTS = flow/fdeq/post_route.tcl
 
 # partition views, from its final database, and after the kit update

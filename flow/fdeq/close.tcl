@@ -1,6 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/lib/clock.tcl
+source flow/lib/swap.tcl
 source flow/fdeq/post_route.tcl
 
 # Closing on the routed database
