@@ -278,3 +278,16 @@ overflow, DRC the detailed router's count.
      - 1 (route), 12 (repair round)
      - 4,528
      - top_route_6.rst
+   * - top-route-7
+     - fdeq
+     - repair round again on top-route-6's routed top, flow at 2594513 (12 threads): full global
+       route, M7 closed inside the partitions' edges, slew repair at M2's RC, far-register clock
+       nets; closing stage of flavour swaps (b5bdb4c); final, GDS, sign-off run (recorded:
+       SIGNOFF PASS, 29 checks)
+     - -11.0 (repair), +5.6 (closing)
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 4,599
+     - top_route_7.rst

@@ -2,19 +2,19 @@ name,figure,value
 fdeq,bench_frame_cycles,64
 fdeq,bench_out_latency_cycles,10
 fdeq,bench_tap_latency_cycles,66
-fdeq,cell_area_um2,4281.36
+fdeq,cell_area_um2,4353.3
 fdeq,core_area_um2,152011
 fdeq,die_area_um2,152768
 fdeq,excepted_endpoints,328
 fdeq,exceptions,15
-fdeq,hold_slack_ns,0.015905
+fdeq,hold_slack_ns,0.005589
 fdeq,max_delays_ns,10.95
 fdeq,period_ns,0.95
-fdeq,power_mw,59.5865
-fdeq,setup_slack_ns,0.017179
+fdeq,power_mw,59.5482
+fdeq,setup_slack_ns,0.005613
 fdeq,synth_cells,15741
 fdeq,timed_endpoints,17743
-fdeq,wire_length_um,536469
+fdeq,wire_length_um,537631
 fdeq_eco,bench_frame_cycles,64
 fdeq_eco,bench_out_latency_cycles,10
 fdeq_eco,bench_tap_latency_cycles,66
