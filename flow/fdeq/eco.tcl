@@ -69,10 +69,14 @@ if {[dict size $left]} {
 
 # slew and capacitance, with every net estimated at M2's resistance and
 # capacitance, since the global route below lays out every net again, as in
-# the repair round, whose comment gives the reasons and the margins
+# the repair round, whose comment gives the reasons and the margins. Wires
+# are also kept to 150 um: in the first ECO of top-route-7's top the
+# test_mode net net15624 (181 um half perimeter) was routed over 258 um,
+# 111 um of it on M7 around u_part_5, and its repeater's input reached
+# 349.8 ps at SS (limit 320) with the updated kit's capacitance.
 set_wire_rc -signal -layer M2
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
 
 # parasitics for the timing repair
 source $kit_eco/setRC.tcl
