@@ -121,6 +121,7 @@ Run on this run's databases and netlists in the same session:
   SLVT flip-flop, latch or clock gate; 19 AOI/OAI cells with three-high stacks (the limit binds
   after the kit update only).
 - Floorplan check on ``3_place.odb`` (unchanged since top-route-6): 52 items pass.
-- Scan shift through every chain of the top's netlist (``scripts/scan_shift.py``): started; the
-  stitching check passed (3,596 of 3,596 flip-flops on a chain), the simulation had not finished
-  when this record was written.
+- Scan shift through every chain of the top's netlist with the partition's
+  (``scripts/scan_shift.py``, 3 threads): pass; 3,596 of 3,596 flip-flops on a chain, and the
+  pattern came out of each of the 19 chains after its traced length (1,244 cycles through each
+  partition's chains, 1,758, 1,759 and 79 on the top's own), not inverted.

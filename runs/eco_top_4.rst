@@ -1,0 +1,43 @@
+ECO of the top on the updated kit, fourth run: on top-route-7's top
+====================================================================
+
+eco-top-4 ran ``make fdeq-eco`` (12 threads) on the final database of top-route-7, with the
+partition's ECO views and layout of eco-part-3, and the ECO script of commit dff9e21: the repair
+round's remedies (a full global route of the whole top, slew repaired with every net estimated at
+M2's resistance and capacitance, no second routing of the marker nets). The M7 closures inside
+the partitions' edges and the far-register clock nets' rule came with the database.
+
+First run (commit dff9e21)
+--------------------------
+
+3,081 s at 21.6 GB (eco-top-2: 122 minutes at 22.7 GB on 8 threads).
+
+.. code-block:: text
+
+   hold buffers removed                       4
+   banned cells replaced                      19
+   repair                                     79 slew misses on the M2 estimates, 123 buffers;
+                                              20 setup endpoints, 2 buffers and 16 resized;
+                                              24 hold endpoints, 26 buffers
+   detailed route                             9,284 violations at first, 0 at the end
+   routed and extracted                       setup -9.5 ps (2) at SS, hold +16.4 ps at FF
+   flavour swaps after routing                2
+   instances changed                          0.54% by the project's count (limit 5%)
+
+After the swaps the stage's summary shows -945.3 ps of setup with no failing path, the timer's
+own worst slack after flavour swaps that the closing stage of top-route-7 also met; the
+sign-off groups below are the judge.
+
+``signoff run signoff/fdeq_eco.toml --only slack,electrical,clocks`` with the rows of eco-top-2
+taken off the pending list (not recorded): slack and clocks pass (setup +7.1 ps, hold +16.4 ps);
+electrical fails on one pin at every corner and mode, wire15622/A at 349.8 ps at SS (limit 320).
+Its net, the test_mode net net15624 from wire15626, has 181 um of half perimeter and was routed
+over 258.5 um, 111 um of it on M7 around u_part_5; in top-route-7 the same net (261.3 um) stayed
+within the limit on the original kit's capacitance. The full sign-off of this run was not made.
+
+Second run (commit with wires kept to 150 um)
+---------------------------------------------
+
+The ECO's slew repair now keeps wires to 150 um (``repair_design -max_wire_length 150``), so that
+a net of that half perimeter gets a repeater whatever its route. Started after the first run; its
+result is below when it has one.

@@ -22,8 +22,10 @@ setup +5.6 ps and hold +5.6 ps at every corner and mode, no slew miss, clock sle
 registers 21.0 ps from the mean arrival (budget 47.5), no routing or DRC violation, IR 0.96%. That
 run's repair round lays out every net again in a full global route with M7 closed inside the
 partitions' edges, repairs slew on estimates at M2's resistance, and a closing stage of flavour
-swaps on the routed database mends the last setup and hold misses. Flat timing across the
-hierarchy passes in both modes at SS and FF on the same databases.
+swaps on the routed database mends the last setup and hold misses. The project's checks pass on
+the same databases and netlists: flat timing across the hierarchy in both modes at SS and FF, the
+scan shift through all 19 chains, the four-state reset simulation, the cell report and the
+floorplan check.
 The top's ECO on the updated kit is recorded only on the top of top-route-3 (eco-top-2: SIGNOFF
 OPEN, 26 checks pass); an ECO of top-route-7's top was started and has no result here. Its misses
 are listed in `signoff/pending`.
@@ -83,8 +85,11 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
 - The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
   and keeps its detours (setup -23.0 ps, slew on 109 pins, clock slew 74.9 ps, 1 marker); its rows
   stay in `signoff/pending`. The ECO script now takes the repair round's remedies (full global
-  route, slew repair at M2's RC, no second routing of marker nets; commit dff9e21), but no ECO of
-  top-route-7's top has a result here, and the ECO has no closing stage of its own for hold.
+  route, slew repair at M2's RC, no second routing of marker nets; commit dff9e21). Its first
+  run on top-route-7's top (eco-top-4, runs/eco_top_4.rst) met setup (+7.1 ps), hold and clock
+  slew on the updated kit with no routing violation, and left one pin at 349.8 ps of slew (limit
+  320), by a run of three sign-off groups that is not recorded; a second run with wires kept to
+  150 um has no result here. The ECO has no closing stage of its own for hold.
 - Top-route-7 was not built from synthesis in one piece: its repair round, closing and final
   stages ran on top-route-6's routed database, whose earlier stages have the same inputs at the
   head of main. `make signoff` has not run to its end in one piece; runs top-route-3 to
@@ -101,10 +106,6 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   only.
 - The partition's setup margin of 2.6 ps on the original kit is far below the 50 ps that the
   physical plan keeps for the kit update; its ECO met timing with 5 flavour swaps.
-- Project checks on the final database of top-route-7: flat timing across the hierarchy (12
-  items, both modes at SS and FF), the reset simulation, the cell report and the floorplan check
-  pass; the scan shift on its netlists had not finished its simulation at this writing (every
-  flip-flop is on a chain).
 
 ## RTL freeze
 
