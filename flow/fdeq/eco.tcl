@@ -69,14 +69,18 @@ if {[dict size $left]} {
 
 # slew and capacitance, with every net estimated at M2's resistance and
 # capacitance, since the global route below lays out every net again, as in
-# the repair round, whose comment gives the reasons and the margins. Wires
-# are also kept to 150 um: in the first ECO of top-route-7's top the
-# test_mode net net15624 (181 um half perimeter) was routed over 258 um,
-# 111 um of it on M7 around u_part_5, and its repeater's input reached
-# 349.8 ps at SS (limit 320) with the updated kit's capacitance.
+# the repair round, whose comment gives the reasons and the margins. The
+# test inputs are freed for it, since the repair leaves the nets that the
+# constraints hold constant alone: in the first ECO of top-route-7's top the
+# test_mode net net15624 was estimated at 306.7 ps at wire15622/A on M2's
+# RC and left as it was, and after its route over 258 um it reached 349.8 ps
+# at SS (limit 320). Freed, the repair found 7 such nets of test_mode and
+# scan_en over the margin on that database.
 set_wire_rc -signal -layer M2
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
+unset_case_analysis $test_ports
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $test_ports
 
 # parasitics for the timing repair
 source $kit_eco/setRC.tcl
