@@ -35,9 +35,21 @@ Its net, the test_mode net net15624 from wire15626, has 181 um of half perimeter
 over 258.5 um, 111 um of it on M7 around u_part_5; in top-route-7 the same net (261.3 um) stayed
 within the limit on the original kit's capacitance. The full sign-off of this run was not made.
 
-Second run (commit with wires kept to 150 um)
----------------------------------------------
+Second run: a 150 um wire limit (stopped)
+-----------------------------------------
 
-The ECO's slew repair now keeps wires to 150 um (``repair_design -max_wire_length 150``), so that
-a net of that half perimeter gets a repeater whatever its route. Started after the first run; its
-result is below when it has one.
+With ``repair_design -max_wire_length 150`` in the ECO's slew repair, the second run found the
+same 79 slew misses and inserted the same 123 buffers, and its router's first pass had the same
+9,284 violations; it was stopped there. A session on the first run's database (test inputs held,
+as in the ECO) showed why: the net's estimate on M2's RC was already 306.7 ps at wire15622/A,
+above the repair's 224 ps target, and ``repair_design`` still found nothing on it, with or without
+a 100 um wire limit (which buffered 634 other nets). The net carries test_mode, which the
+functional constraints hold at 0, and the repair leaves such constant nets alone. With the test
+inputs freed it found 7 slew misses on test_mode and scan_en nets and took wire15622/A to
+170.5 ps on the estimate.
+
+Third run: slew repaired with the test inputs freed
+---------------------------------------------------
+
+The ECO script now frees scan_en and test_mode for its slew repair and holds them again for the
+timing repair. Started at 00:46; its result is below when it has one.

@@ -99,6 +99,10 @@ Listed with their figures in `signoff/pending` where a check names them, and in 
   before routing, -11.0 ps after). The closing stage mends a few picoseconds by flavour swaps;
   larger drifts would need another round.
 - The top's sign-off margins are thin: setup +5.6 ps and hold +5.6 ps (top-route-7).
+- The top's repair round repairs slew with the test inputs held constant, as the functional
+  constraints hold them, and the repair leaves constant nets alone, so the nets of scan_en and
+  test_mode are not repaired there. In top-route-7 they stayed within the limit (worst slew of
+  the top at an SE pin, 289.5 ps at SS); the ECO frees them for its slew repair (eco-top-4).
 - The route stage of the top peaks at about 38 GB (top-route-6), so nothing large may run beside
   it on a 48 GB machine; the repair round now peaks at 22.4 GB (top-route-7).
 - A wide clock rule (twice the width on M4 to M7) breaks the kit's rectangle-only rule
