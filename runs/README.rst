@@ -291,3 +291,14 @@ overflow, DRC the detailed router's count.
      - 0
      - 4,599
      - top_route_7.rst
+   * - eco-top-4
+     - fdeq
+     - ECO on the updated kit on top-route-7's top, ECO script at fccd6fc (12 threads; the first
+       two runs at dff9e21 and with a 150 um wire limit are in the record)
+     - -11.7 (routed), +10.7 (sign-off's slack group after 3 swaps)
+     - 0
+     - 17.0
+     - 0
+     - 3
+     - 4,628
+     - eco_top_4.rst

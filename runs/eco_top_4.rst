@@ -52,4 +52,31 @@ Third run: slew repaired with the test inputs freed
 ---------------------------------------------------
 
 The ECO script now frees scan_en and test_mode for its slew repair and holds them again for the
-timing repair. Started at 00:46; its result is below when it has one.
+timing repair (commit fccd6fc). ``make fdeq-eco`` with 12
+threads: 3,762 s at a peak of 39.6 GB (the first run: 21.6 GB).
+
+.. code-block:: text
+
+   hold buffers removed                       4
+   banned cells replaced                      19, none left
+   repair                                     86 slew misses on the M2 estimates with the test
+                                              inputs freed, 130 buffers; 20 setup endpoints;
+                                              24 hold endpoints
+   detailed route                             9,538 violations at first, 3 at the end of 30
+                                              iterations
+   routed and extracted                       setup -11.7 ps (2) at SS, hold +17.0 ps at FF
+   flavour swaps after routing                3
+   instances changed                          0.56% by the project's count (limit 5%)
+
+The 3 markers: M6 spacing and end-of-line spacing of ``g_lane[0].u_spine_in.in_data[2]`` to
+u_part_0's obstruction at its west edge (x 56.04 to 56.06 um, y 33.0 um), on the M6 side of the
+edge where the M7 closure does not reach, and the M7 spacing of the clock net
+``_04347__tree011005`` to a VSS strap (x 160.22 um) that top-route-6's route stage also left and
+the repair round of top-route-7 had not.
+
+``signoff run signoff/fdeq_eco.toml --only slack,electrical,clocks`` on this database (not
+recorded): all three pass; setup +10.7 ps, hold +17.0 ps, no slew miss.
+
+The recorded sign-off of this run (``signoff run signoff/fdeq_eco.toml --record``, with a pending
+row for the 3 markers in place of eco-top-2's rows) was started at 01:53 and had not ended when
+this record was written.

@@ -27,8 +27,9 @@ the same databases and netlists: flat timing across the hierarchy in both modes 
 scan shift through all 19 chains, the four-state reset simulation, the cell report and the
 floorplan check.
 The top's ECO on the updated kit is recorded only on the top of top-route-3 (eco-top-2: SIGNOFF
-OPEN, 26 checks pass); an ECO of top-route-7's top was started and has no result here. Its misses
-are listed in `signoff/pending`.
+OPEN, 26 checks pass). The ECO of top-route-7's top (eco-top-4) meets setup, hold, slew and clock
+slew on the updated kit in an unrecorded run of those sign-off groups and leaves 3 routing
+markers; its recorded sign-off had not ended at this writing (see Open items).
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -82,14 +83,14 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's ECO on the updated kit: eco-top-2 (runs/eco_top_2.rst) ran on the top of top-route-3
-  and keeps its detours (setup -23.0 ps, slew on 109 pins, clock slew 74.9 ps, 1 marker); its rows
-  stay in `signoff/pending`. The ECO script now takes the repair round's remedies (full global
-  route, slew repair at M2's RC, no second routing of marker nets; commit dff9e21). Its first
-  run on top-route-7's top (eco-top-4, runs/eco_top_4.rst) met setup (+7.1 ps), hold and clock
-  slew on the updated kit with no routing violation, and left one pin at 349.8 ps of slew (limit
-  320), by a run of three sign-off groups that is not recorded; a second run with wires kept to
-  150 um has no result here. The ECO has no closing stage of its own for hold.
+- The top's ECO on the updated kit: the recorded one is still eco-top-2 (runs/eco_top_2.rst), on
+  the top of top-route-3. The ECO script now takes the repair round's remedies and repairs slew
+  with the test inputs freed (commits dff9e21 and fccd6fc). Its run on top-route-7's top
+  (eco-top-4, runs/eco_top_4.rst; 0.56% of instances changed, no banned cell left) meets setup
+  (+10.7 ps), hold (+17.0 ps), slew and clock slew on the updated kit by a run of those three
+  sign-off groups that is not recorded, and leaves 3 routing markers: M6 spacing at u_part_0's
+  west edge and the M7 spacing of a clock net to a VSS strap. Its recorded sign-off had not ended
+  at this writing; `signoff/pending` holds its routing row. The ECO round peaked at 39.6 GB.
 - Top-route-7 was not built from synthesis in one piece: its repair round, closing and final
   stages ran on top-route-6's routed database, whose earlier stages have the same inputs at the
   head of main. `make signoff` has not run to its end in one piece; runs top-route-3 to
