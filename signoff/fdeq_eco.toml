@@ -80,13 +80,13 @@ reason = "asserted asynchronously, released through the APB reset synchronizer"
 
 # The ECO removes surplus hold buffers (hold*) and the repair buffers
 # that its own repair replaces (rebuffer*), replaces or resizes
-# synthesized cells (_N_) in place, and legalizes the repeaters that it
-# resizes (wire*) next to their old places. The partitions, the clock tree and
-# every other cell keep their places.
+# synthesized cells (_N_) in place. The partitions, the clock tree and every
+# other cell keep their places. On top-route-7's top (eco-top-4) no long-wire
+# repeater (wire*) moved, so they are no longer excepted.
 [frozen]
 start = "build/fdeq/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["_*_", "hold*", "rebuffer*", "wire*"]
+except = ["_*_", "hold*", "rebuffer*"]
 reason = "surplus hold buffers are removed on paths that miss setup, and replaced cells keep their places"
 
 # at most 5% of the top's own cells changed, counted against the cells of
