@@ -294,7 +294,8 @@ overflow, DRC the detailed router's count.
    * - eco-top-4
      - fdeq
      - ECO on the updated kit on top-route-7's top, ECO script at fccd6fc (12 threads; the first
-       two runs at dff9e21 and with a 150 um wire limit are in the record)
+       two runs at dff9e21 and with a 150 um wire limit are in the record); sign-off recorded:
+       SIGNOFF OPEN, 29 checks pass, 3 markers
      - -11.7 (routed), +10.7 (sign-off's slack group after 3 swaps)
      - 0
      - 17.0

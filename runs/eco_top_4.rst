@@ -77,6 +77,17 @@ the repair round of top-route-7 had not.
 ``signoff run signoff/fdeq_eco.toml --only slack,electrical,clocks`` on this database (not
 recorded): all three pass; setup +10.7 ps, hold +17.0 ps, no slew miss.
 
-The recorded sign-off of this run (``signoff run signoff/fdeq_eco.toml --record``, with a pending
-row for the 3 markers in place of eco-top-2's rows) was started at 01:53 and had not ended when
-this record was written.
+``signoff/fdeq_eco.toml`` no longer excepts the long-wire repeaters (wire*) from the frozen
+placement: none moved in this run, and an exception that matches no change fails the frozen
+check (a first recorded start showed it and was stopped). The recorded sign-off
+(``signoff run signoff/fdeq_eco.toml --record``, with a pending row for the 3 markers in place of
+eco-top-2's rows): **SIGNOFF OPEN fdeq_eco, 29 passed; open: routing** (the 3 markers).
+
+.. code-block:: text
+
+   setup +10.7 ps, hold +17.0 ps (every corner and mode, updated kit)
+   slew no pin over; clock slew 45.3 ps at TT; port registers 19.5 ps (limit 47.5)
+   clock skew 103.3 ps; IR 0.97%; power 60.16 mW; drc 0 violations
+   instances changed 0.76% by the command's count (limit 5%)
+
+runs/signoff.csv took its figures in place of eco-top-2's.

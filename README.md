@@ -26,10 +26,11 @@ swaps on the routed database mends the last setup and hold misses. The project's
 the same databases and netlists: flat timing across the hierarchy in both modes at SS and FF, the
 scan shift through all 19 chains, the four-state reset simulation, the cell report and the
 floorplan check.
-The top's ECO on the updated kit is recorded only on the top of top-route-3 (eco-top-2: SIGNOFF
-OPEN, 26 checks pass). The ECO of top-route-7's top (eco-top-4) meets setup, hold, slew and clock
-slew on the updated kit in an unrecorded run of those sign-off groups and leaves 3 routing
-markers; its recorded sign-off had not ended at this writing (see Open items).
+The top's ECO on the updated kit, run eco-top-4 on top-route-7's top (runs/eco_top_4.rst), is
+SIGNOFF OPEN with 29 checks passing (`signoff run signoff/fdeq_eco.toml --record`): setup
++10.7 ps, hold +17.0 ps, slew, clock slew (45.3 ps), port registers, IR and DRC are met on the
+updated kit with 0.76% of instances changed, and open are 3 routing markers, listed in
+`signoff/pending`.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -74,7 +75,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | power, top with partitions, workload | | 59.5 mW | top-route-7 |
 | routing violations, top | 0 | 0 (router and DRC deck) | top-route-7 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2, eco-part-3 (same figures) |
-| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 26 checks pass; setup -23.0 ps (8 endpoints), hold met, slew 1.414 ns on 109 pins, port skew met, clock slew 74.9 ps at TT, IR 0.93%, 1 marker; 1.16% changed (command's count), no banned cell | eco-top-2 |
+| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 29 checks pass; setup +10.7 ps, hold +17.0 ps, no slew miss, clock slew 45.3 ps, port registers 19.5 ps, IR 0.97%, DRC clean; 3 routing markers; 0.76% changed (command's count), no banned cell | eco-top-4 |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (lower row), 6.48 um (upper row), 11.88 um (middle channel) | top-route-4 (`scripts/check_floorplan.py`) |
@@ -83,14 +84,11 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's ECO on the updated kit: the recorded one is still eco-top-2 (runs/eco_top_2.rst), on
-  the top of top-route-3. The ECO script now takes the repair round's remedies and repairs slew
-  with the test inputs freed (commits dff9e21 and fccd6fc). Its run on top-route-7's top
-  (eco-top-4, runs/eco_top_4.rst; 0.56% of instances changed, no banned cell left) meets setup
-  (+10.7 ps), hold (+17.0 ps), slew and clock slew on the updated kit by a run of those three
-  sign-off groups that is not recorded, and leaves 3 routing markers: M6 spacing at u_part_0's
-  west edge and the M7 spacing of a clock net to a VSS strap. Its recorded sign-off had not ended
-  at this writing; `signoff/pending` holds its routing row. The ECO round peaked at 39.6 GB.
+- The top's ECO on the updated kit (eco-top-4, SIGNOFF OPEN): 3 routing markers, M6 spacing and
+  end-of-line spacing of a spine input net to u_part_0's obstruction at its west edge (x 56.04
+  um), where the M7 closure does not reach, and the M7 spacing of the clock net
+  `_04347__tree011005` to a VSS strap that top-route-6's route stage also left. The ECO round
+  peaked at 39.6 GB.
 - Top-route-7 was not built from synthesis in one piece: its repair round, closing and final
   stages ran on top-route-6's routed database, whose earlier stages have the same inputs at the
   head of main. `make signoff` has not run to its end in one piece; runs top-route-3 to
