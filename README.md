@@ -134,7 +134,9 @@ kit update: the kit builder (`make eco-kit`), the partition's ECO (`make fdeq_pa
 and the top's ECO (`make fdeq-eco`), each with its own sign-off configuration
 (`signoff/fdeq_part_eco.toml`, `signoff/fdeq_eco.toml`), and last the project's own checks
 (`make signoff-checks`: scan shift through every chain, the four-state reset simulation, flat
-timing across the hierarchy, floorplan and cell reports). Results repeat exactly at a fixed thread
+timing across the hierarchy, floorplan and cell reports). The partition's ECO runs beside the
+sign-off runs of both levels and the project's checks beside the top ECO's sign-off run, while the
+top's route and ECO stages run alone. Results repeat exactly at a fixed thread
 count (`THREADS`: 8 for the recorded runs of the partition, whose figures 14 threads repeated in
 part-route-4, and 12 for the top in runs top-route-3 to top-route-7). It runs for hours, and the
 top's route stage takes about 38 GB at its peak (top-route-6), so nothing
