@@ -1,6 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/fdeq/post_route.tcl
+source flow/fdeq/keepouts.tcl
 
 # the partitions after their own ECO
 proc block_views {block} {
@@ -112,6 +113,11 @@ set share [check_change_share $changes $places 5.0]
 
 # routing
 set touched [llength [touched_nets $pins]]
+# keep-outs for the two kinds of marker that eco-top-4's router could not
+# clear: no via within spacing of the partitions' edge keep-outs, and no
+# minimum-width wire on a track too close to an M5, M6 or M7 supply strap
+set via_bands [close_via_bands_beside_partitions 0.064 $reports/7_eco_via_bands.txt]
+set strap_tracks [close_tracks_beside_straps {M5 M6 M7} 1.0 $reports/7_eco_strap_tracks.txt]
 # a full global route with the route stage's order and layers, as in the
 # repair round; the M7 closures inside the partitions' edges and the clock
 # nets' rule come with the database from the repair round
@@ -187,6 +193,8 @@ add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
 add_to_summary $summary "nets changed" $touched ""
+add_to_summary $summary "via keep-outs beside partitions" $via_bands ""
+add_to_summary $summary "tracks closed beside straps" $strap_tracks ""
 add_to_summary $summary "routing violations" $violations ""
 save_layout_image $reports/7_eco.png
 

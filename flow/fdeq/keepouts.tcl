@@ -1,0 +1,129 @@
+# Routing keep-outs that the top's ECO adds before it routes again, for
+# the two kinds of marker that its detailed router left through all of its
+# iterations in eco-top-4 (runs/eco_top_4.rst).
+
+# Vias beside the partitions' keep-outs. The floorplan closes M1 to M6 for
+# 0.1 um outside each partition's west, east and north edges. In eco-top-4 a
+# VIA67 on the M7 track 0.044 um west of that keep-out at u_part_0 put its
+# M6 enclosure 0.017 um from it (M6 spacing and end-of-line markers). The
+# cut layers from V2 up to the top routing layer's are closed in a band of
+# one M7 pitch (0.064 um) outside the keep-out, so that no via lands within
+# spacing of it; wires still pass through the band.
+proc close_via_bands_beside_partitions {band_um report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set band [dbu $band_um]
+  set m6 [$tech findLayer M6]
+  set cuts {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set inside [expr {[$layer getName] in {M2 M3 M4 M5 M6} }]
+    } elseif {[$layer getType] eq "CUT" && $inside} {
+      lappend cuts $layer
+    }
+  }
+  if {[llength $cuts] != 5} {
+    utl::error FLW 81 "expected the cut layers V2 to V6, found [llength $cuts]"
+  }
+  set handle [open $report w]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    # the keep-out's extent: M6 obstructions of the block that touch the
+    # partition's outline
+    set x0 [$box xMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    foreach obstruction [$block getObstructions] {
+      set rect [$obstruction getBBox]
+      if {[$rect getTechLayer] ne $m6} { continue }
+      if {[$rect xMax] < [$box xMin] - $band || [$rect xMin] > [$box xMax] + $band} { continue }
+      if {[$rect yMax] < [$box yMin] || [$rect yMin] > [$box yMax] + $band} { continue }
+      set x0 [expr {min($x0, [$rect xMin])}]
+      set x1 [expr {max($x1, [$rect xMax])}]
+      set y1 [expr {max($y1, [$rect yMax])}]
+    }
+    # an edge on the die's edge has no keep-out and no band
+    if {$x1 == [$box xMax] || $y1 == [$box yMax]} {
+      utl::error FLW 82 "no M6 keep-out outside the east or north edge of [$inst getName]"
+    }
+    set die [$block getDieArea]
+    set y0 [$box yMin]
+    set bands [list $x1 $y0 [expr {$x1 + $band}] $y1 \
+      [expr {max([$die xMin], $x0 - $band)}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}]]
+    if {$x0 < [$box xMin]} {
+      lappend bands [expr {$x0 - $band}] $y0 $x0 $y1
+    } elseif {$x0 != [$die xMin]} {
+      utl::error FLW 84 "no M6 keep-out outside the west edge of [$inst getName]"
+    }
+    foreach cut $cuts {
+      foreach {a b c d} $bands {
+        odb::dbObstruction_create $block $cut $a $b $c $d
+        incr added
+      }
+    }
+    puts $handle [format "%-10s keep-out %10.3f %10.3f %10.3f, via bands %s" [$inst getName] \
+      [microns $x0] [microns $x1] [microns $y1] [join [lmap cut $cuts {$cut getName}] ,]]
+  }
+  close $handle
+  return $added
+}
+
+# Tracks beside supply straps. In eco-top-4 a signal net ran 101 um on the
+# M7 track whose wire edge is 0.048 um from a 0.544 um VSS strap, where the
+# kit's spacing table asks 0.072 um beside any wire wider than 0.032 um; the
+# router kept it there through 30 iterations, as top-route-6's route stage
+# had. On each layer named, every track whose minimum-width wire would sit
+# closer to a supply strap than the table asks for the strap's width is
+# closed along the strap with a keep-out of that wire's width, which itself
+# needs only the minimum spacing.
+proc close_tracks_beside_straps {layer_names min_length_um report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set handle [open $report w]
+  set added 0
+  foreach name $layer_names {
+    set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    set half [expr {$width / 2}]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      utl::error FLW 83 "no track grid on $name"
+    }
+    set tracks [lsort -integer -unique [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { continue }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $layer} { continue }
+          if {$vertical} {
+            set lo [$wire xMin]; set hi [$wire xMax]; set from [$wire yMin]; set to [$wire yMax]
+          } else {
+            set lo [$wire yMin]; set hi [$wire yMax]; set from [$wire xMin]; set to [$wire xMax]
+          }
+          set strap [expr {$hi - $lo}]
+          if {$strap <= $width || $to - $from < [dbu $min_length_um]} { continue }
+          set spacing [$layer getSpacing $strap [expr {$to - $from}]]
+          foreach track $tracks {
+            if {$track + $half <= $lo - $spacing} { continue }
+            if {$track - $half >= $hi + $spacing} { break }
+            set gap [expr {$track < $lo ? $lo - ($track + $half) : ($track - $half) - $hi}]
+            if {$gap <= 0 || $gap >= $spacing} { continue }
+            if {$vertical} {
+              odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to
+            } else {
+              odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]
+            }
+            incr count
+          }
+        }
+      }
+    }
+    puts $handle [format "%-4s width %.3f um: %d tracks closed beside straps" $name [microns $width] $count]
+    incr added $count
+  }
+  close $handle
+  return $added
+}

@@ -31,6 +31,9 @@ SIGNOFF OPEN with 29 checks passing (`signoff run signoff/fdeq_eco.toml --record
 +10.7 ps, hold +17.0 ps, slew, clock slew (45.3 ps), port registers, IR and DRC are met on the
 updated kit with 0.76% of instances changed, and open are 3 routing markers, listed in
 `signoff/pending`.
+Since that run the ECO script closes, before it routes again, the via landings beside the
+partitions' edge keep-outs and the tracks too close to M5, M6 and M7 supply straps
+(`flow/fdeq/keepouts.tcl`), the two causes of those markers; no recorded run has used it yet.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
