@@ -2,6 +2,70 @@
 # the two kinds of marker that its detailed router left through all of its
 # iterations in eco-top-4 (runs/eco_top_4.rst).
 
+# Supply shapes (wires and the shapes of their vias) by layer, in bins of
+# 10 um, so that a keep-out can be cut back wherever it would overlap one:
+# a keep-out stays clear of every supply shape.
+set keepout_bin 10000
+proc supply_shapes {layers} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} { set via [$wire getBlockVia] }
+          lassign [$wire getViaXY] x y
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || $layer ni $layers} { continue }
+            add_supply_shape shapes $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          }
+        } elseif {[$wire getTechLayer] in $layers} {
+          add_supply_shape shapes [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc add_supply_shape {shapes_name layer x0 y0 x1 y1} {
+  upvar $shapes_name shapes
+  set bin $::keepout_bin
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend shapes "$layer $i $j" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+# a keep-out on a layer, less the supply shapes that it would overlap;
+# returns the number of rectangles made
+proc add_keepout {shapes layer x0 y0 x1 y1} {
+  set bin $::keepout_bin
+  set keep [odb::newSetFromRect $x0 $y0 $x1 $y1]
+  set seen {}
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $shapes "$layer $i $j"]} { continue }
+      foreach shape [dict get $shapes "$layer $i $j"] {
+        lassign $shape a b c d
+        if {$a >= $x1 || $c <= $x0 || $b >= $y1 || $d <= $y0 || $shape in $seen} { continue }
+        lappend seen $shape
+        set keep [odb::subtractSet $keep [odb::newSetFromRect $a $b $c $d]]
+      }
+    }
+  }
+  set made 0
+  foreach rect [odb::getRectangles $keep] {
+    odb::dbObstruction_create [ord::get_db_block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    incr made
+  }
+  return $made
+}
+
 # Vias beside the partitions' keep-outs. The floorplan closes M1 to M6 for
 # 0.1 um outside each partition's west, east and north edges. In eco-top-4 a
 # VIA67 on the M7 track 0.044 um west of that keep-out at u_part_0 put its
@@ -26,6 +90,7 @@ proc close_via_bands_beside_partitions {band_um report} {
   if {[llength $cuts] != 5} {
     utl::error FLW 81 "expected the cut layers V2 to V6, found [llength $cuts]"
   }
+  set shapes [supply_shapes $cuts]
   set handle [open $report w]
   set added 0
   foreach inst [$block getInsts] {
@@ -58,8 +123,7 @@ proc close_via_bands_beside_partitions {band_um report} {
     }
     foreach cut $cuts {
       foreach {a b c d} $bands {
-        odb::dbObstruction_create $block $cut $a $b $c $d
-        incr added
+        incr added [add_keepout $shapes $cut $a $b $c $d]
       }
     }
     puts $handle [format "%-10s keep-out %10.3f %10.3f %10.3f, via bands %s" [$inst getName] \
@@ -80,6 +144,7 @@ proc close_via_bands_beside_partitions {band_um report} {
 proc close_tracks_beside_straps {layer_names min_length_um report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set shapes [supply_shapes [lmap name $layer_names {$tech findLayer $name}]]
   set handle [open $report w]
   set added 0
   foreach name $layer_names {
@@ -112,16 +177,15 @@ proc close_tracks_beside_straps {layer_names min_length_um report} {
             set gap [expr {$track < $lo ? $lo - ($track + $half) : ($track - $half) - $hi}]
             if {$gap <= 0 || $gap >= $spacing} { continue }
             if {$vertical} {
-              odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to
+              incr count [add_keepout $shapes $layer [expr {$track - $half}] $from [expr {$track + $half}] $to]
             } else {
-              odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]
+              incr count [add_keepout $shapes $layer $from [expr {$track - $half}] $to [expr {$track + $half}]]
             }
-            incr count
           }
         }
       }
     }
-    puts $handle [format "%-4s width %.3f um: %d tracks closed beside straps" $name [microns $width] $count]
+    puts $handle [format "%-4s width %.3f um: %d keep-outs on tracks beside straps" $name [microns $width] $count]
     incr added $count
   }
   close $handle
