@@ -303,3 +303,15 @@ overflow, DRC the detailed router's count.
      - 3
      - 4,628
      - eco_top_4.rst
+   * - make-signoff-1
+     - both
+     - ``make signoff THREADS=12`` in one piece from a clean checkout (d8dbdac; the top ECO's
+       script of 7ccc1a2): both levels rebuilt byte for byte to top-route-7 and eco-part-3, sign-off
+       recorded on all four (SIGNOFF PASS on fdeq_part, fdeq and fdeq_part_eco; fdeq_eco below)
+     - +5.6 (top), -2.8 (ECO routed)
+     - 0
+     - 5.6 (top), 17.0 (ECO)
+     - 0
+     - 0 (top), 5 (ECO)
+     - 4,599 (top), 4,628 (ECO)
+     - make_signoff_1.rst

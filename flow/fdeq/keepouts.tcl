@@ -70,25 +70,21 @@ proc add_keepout {shapes layer x0 y0 x1 y1} {
 # 0.1 um outside each partition's west, east and north edges. In eco-top-4 a
 # VIA67 on the M7 track 0.044 um west of that keep-out at u_part_0 put its
 # M6 enclosure 0.017 um from it (M6 spacing and end-of-line markers). The
-# cut layers from V2 up to the top routing layer's are closed in a band of
-# one M7 pitch (0.064 um) outside the keep-out, so that no via lands within
-# spacing of it; wires still pass through the band.
+# cut layers with an M6 enclosure, V5 and V6, are closed in a band of one M7
+# pitch (0.064 um) outside the west and east keep-outs, so that no such via
+# lands within spacing of them; wires still pass through the band. In
+# make-signoff-1 the same bands on V2 to V6 and along the north edges as well
+# left 5 markers of their own: the router put V2 and V4 cuts into them (4 cut
+# shorts, 3 of them in the north bands, and a cut spacing), while no V5 or V6
+# cut entered a band.
 proc close_via_bands_beside_partitions {band_um report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set band [dbu $band_um]
   set m6 [$tech findLayer M6]
-  set cuts {}
-  set inside 0
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      set inside [expr {[$layer getName] in {M2 M3 M4 M5 M6} }]
-    } elseif {[$layer getType] eq "CUT" && $inside} {
-      lappend cuts $layer
-    }
-  }
-  if {[llength $cuts] != 5} {
-    utl::error FLW 81 "expected the cut layers V2 to V6, found [llength $cuts]"
+  set cuts [lmap name {V5 V6} {$tech findLayer $name}]
+  if {"NULL" in $cuts} {
+    utl::error FLW 81 "no cut layer V5 or V6"
   }
   set shapes [supply_shapes $cuts]
   set handle [open $report w]
@@ -114,8 +110,7 @@ proc close_via_bands_beside_partitions {band_um report} {
     }
     set die [$block getDieArea]
     set y0 [$box yMin]
-    set bands [list $x1 $y0 [expr {$x1 + $band}] $y1 \
-      [expr {max([$die xMin], $x0 - $band)}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}]]
+    set bands [list $x1 $y0 [expr {$x1 + $band}] $y1]
     if {$x0 < [$box xMin]} {
       lappend bands [expr {$x0 - $band}] $y0 $x0 $y1
     } elseif {$x0 != [$die xMin]} {

@@ -10,7 +10,7 @@ files.
 
 <img src="doc/images/fdeq_routed.png" width="600" alt="fdeq routed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it, strips and channels between them">
 
-**Status: both levels signed off on the original kit; the top's ECO on the updated kit is open.**
+**Status: both levels signed off on the original kit, rebuilt by `make signoff` in one piece; the top's ECO on the updated kit is open.**
 The partition `fdeq_part` is signed off on the original kit
 (`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, run part-route-3, rebuilt with the same figures
 from an empty build folder at commit c869cfc in run top-route-3 and again on a new machine at commit
@@ -26,14 +26,18 @@ swaps on the routed database mends the last setup and hold misses. The project's
 the same databases and netlists: flat timing across the hierarchy in both modes at SS and FF, the
 scan shift through all 19 chains, the four-state reset simulation, the cell report and the
 floorplan check.
-The top's ECO on the updated kit, run eco-top-4 on top-route-7's top (runs/eco_top_4.rst), is
-SIGNOFF OPEN with 29 checks passing (`signoff run signoff/fdeq_eco.toml --record`): setup
-+10.7 ps, hold +17.0 ps, slew, clock slew (45.3 ps), port registers, IR and DRC are met on the
-updated kit with 0.76% of instances changed, and open are 3 routing markers, listed in
-`signoff/pending`.
-Since that run the ECO script closes, before it routes again, the via landings beside the
-partitions' edge keep-outs and the tracks too close to M5, M6 and M7 supply straps
-(`flow/fdeq/keepouts.tcl`), the two causes of those markers; no recorded run has used it yet.
+`make signoff` ran in one piece from a clean checkout in run make-signoff-1
+(runs/make_signoff_1.rst, `make signoff THREADS=12` at commit d8dbdac, with the top ECO's script
+of 7ccc1a2): it rebuilt both levels byte for byte to the databases of top-route-7 and eco-part-3,
+and its recorded sign-off runs gave SIGNOFF PASS on `fdeq_part`, `fdeq` and `fdeq_part_eco` with
+the same figures.
+The top's ECO on the updated kit is open. In make-signoff-1 it ran with routing keep-outs for the
+two causes of eco-top-4's 3 markers (`flow/fdeq/keepouts.tcl`): those markers did not come back,
+but the router put V2 and V4 cuts into the new via keep-outs, which left 5 markers of their own.
+Its recorded sign-off is SIGNOFF FAIL with 27 checks passing: routing open (the 5 markers) and
+electrical failed on one test_mode pin at 326 ps at SS (limit 320); setup +5.8 ps, hold
++17.0 ps, 0.76% changed. The ECO script now keeps only the V5 and V6 keep-outs beside the west and east
+edges, where no cut entered; no run of that version has finished.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
@@ -48,8 +52,9 @@ for byte; part-route-4, built from an empty build folder on a new machine at com
 the same figures). ECO figures are the command's own on the updated kit. Top figures are the command's own
 from run top-route-7 (top-route-6's routed top, whose stages up to routing are those of commit
 13b3795, with the repair round of commit 2594513 and the closing stage of commit b5bdb4c, on the
-partition of part-route-4; `signoff run signoff/fdeq.toml --record` at commit b5bdb4c) or the
-run named, unless the flow's timer is named.
+partition of part-route-4; `signoff run signoff/fdeq.toml --record` at commit b5bdb4c; `make
+signoff` from a clean checkout of d8dbdac rebuilt it byte for byte and its sign-off gave the same
+figures in make-signoff-1) or the run named, unless the flow's timer is named.
 runs/README.rst has the table of runs and a record of each. Figures that rest on the register
 files' typical-only Liberty (with a 10% derate) or on the partition's abstract are estimates.
 
@@ -78,7 +83,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | power, top with partitions, workload | | 59.5 mW | top-route-7 |
 | routing violations, top | 0 | 0 (router and DRC deck) | top-route-7 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2, eco-part-3 (same figures) |
-| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | OPEN: 29 checks pass; setup +10.7 ps, hold +17.0 ps, no slew miss, clock slew 45.3 ps, port registers 19.5 ps, IR 0.97%, DRC clean; 3 routing markers; 0.76% changed (command's count), no banned cell | eco-top-4 |
+| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | FAIL: 27 checks pass; setup +5.8 ps, hold +17.0 ps, IR, clocks, DRC and LVS met; 1 slew pin at 326 ps (limit 320); 5 routing markers in the ECO's own via keep-outs; 0.76% changed (command's count), no banned cell | make-signoff-1 (eco-top-4: OPEN, 3 markers) |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (lower row), 6.48 um (upper row), 11.88 um (middle channel) | top-route-4 (`scripts/check_floorplan.py`) |
@@ -87,15 +92,15 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's ECO on the updated kit (eco-top-4, SIGNOFF OPEN): 3 routing markers, M6 spacing and
-  end-of-line spacing of a spine input net to u_part_0's obstruction at its west edge (x 56.04
-  um), where the M7 closure does not reach, and the M7 spacing of the clock net
-  `_04347__tree011005` to a VSS strap that top-route-6's route stage also left. The ECO round
-  peaked at 39.6 GB.
-- Top-route-7 was not built from synthesis in one piece: its repair round, closing and final
-  stages ran on top-route-6's routed database, whose earlier stages have the same inputs at the
-  head of main. `make signoff` has not run to its end in one piece; runs top-route-3 to
-  top-route-7 took its steps one at a time.
+- The top's ECO on the updated kit (make-signoff-1, SIGNOFF FAIL): 5 routing markers, V2 cut shorts
+  and a V4 cut spacing where the router put cuts into the ECO's via keep-outs beside u_part_0's
+  and u_part_2's west edges and the lower row's north edges. eco-top-4's markers (a VIA67 beside
+  u_part_0's M6 keep-out, an M7 wire beside a VSS strap) did not come back. The script now keeps
+  only the V5 and V6 keep-outs beside the west and east edges; no run of that version has
+  finished.
+- The top ECO's slew on the test_mode net wire15622/A: 326 ps at SS (limit 320) in
+  make-signoff-1, after the net was laid again around the keep-outs; the slew repair frees the
+  test inputs and repairs on M2 estimates, and the routed net still came out over the limit.
 - The repair round's routed timing differs from the timing it repaired on by up to about 20 ps
   either way, since its full global route may lay any net on another layer (top-route-7: +11.0 ps
   before routing, -11.0 ps after). The closing stage mends a few picoseconds by flavour swaps;
