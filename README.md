@@ -28,7 +28,8 @@ scan shift through all 19 chains, the four-state reset simulation, the cell repo
 floorplan check.
 `make signoff` ran in one piece from a clean checkout in run make-signoff-1
 (runs/make_signoff_1.rst, `make signoff THREADS=12` at commit d8dbdac, with the top ECO's script
-of 7ccc1a2): it rebuilt both levels byte for byte to the databases of top-route-7 and eco-part-3,
+of 7ccc1a2): it rebuilt both levels' routed and final databases and the partition's ECO database byte for byte to those of
+top-route-7 and eco-part-3 (the top's clock-stage database differs in its bytes only),
 and its recorded sign-off runs gave SIGNOFF PASS on `fdeq_part`, `fdeq` and `fdeq_part_eco` with
 the same figures.
 The top's ECO on the updated kit is open. In make-signoff-1 it ran with routing keep-outs for the
