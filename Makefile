@@ -197,7 +197,7 @@ do-fdeq_part-eco: eco-kit
 
 # the top's ECO, on the partitions' ECO views and layouts
 $(BUILD)/fdeq/inputs/eco: $(BUILD)/fdeq/6_final.odb $(BUILD)/fdeq_part/7_eco.odb $(fdeq_part_eco_view_files) eco-kit FORCE
-	$(call fingerprint,$@,$< $(BUILD)/fdeq_part/7_eco.gds $(fdeq_part_eco_view_files) $(ECO_KIT_FILES) $(fdeq_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq/post_route.tcl flow/fdeq/keepouts.tcl flow/fdeq/setup.tcl flow/fdeq/eco.tcl)
+	$(call fingerprint,$@,$< $(BUILD)/fdeq_part/7_eco.gds $(fdeq_part_eco_view_files) $(ECO_KIT_FILES) $(fdeq_SDC) $(LIBRARY) flow/lib/eco.tcl flow/fdeq/post_route.tcl flow/fdeq/keepouts.tcl flow/fdeq/test_nets.tcl flow/fdeq/setup.tcl flow/fdeq/eco.tcl)
 
 $(BUILD)/fdeq/7_eco.odb: $(BUILD)/fdeq/inputs/eco
 	$(call run_tool,fdeq,7_eco,$(call openroad,flow/fdeq/eco.tcl))

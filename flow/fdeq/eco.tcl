@@ -2,6 +2,7 @@ source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/fdeq/post_route.tcl
 source flow/fdeq/keepouts.tcl
+source flow/fdeq/test_nets.tcl
 
 # the partitions after their own ECO
 proc block_views {block} {
@@ -81,6 +82,8 @@ set_wire_rc -signal -layer M2
 estimate_parasitics -placement
 unset_case_analysis $test_ports
 repair_design -slew_margin 30 -cap_margin 20
+# and the test nets once more with a wire-length limit, see test_nets.tcl
+set test_net_buffers [repair_test_nets {test_mode scan_en} 100 $reports/7_eco_test_nets.txt]
 set_case_analysis 0 $test_ports
 
 # parasitics for the timing repair
@@ -191,6 +194,7 @@ dict for {kind count} $changes {
 add_to_summary $summary "instances changed" [format %.2f $share] "% (limit 5%)"
 add_to_summary $summary "buffers driving nothing removed" $dead ""
 add_to_summary $summary "hold buffers removed" [llength $trimmed] ""
+add_to_summary $summary "test-net buffers (wire-length limit)" $test_net_buffers ""
 add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "via keep-outs beside partitions" $via_bands ""
