@@ -166,12 +166,14 @@ signoff-checks:
 	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq/6_final.odb || status=1; \
 	exit $$status
 
-# pictures for the documents, from the final databases
+# pictures for the documents, from the final databases and the top's ECO database
 .PHONY: images
 images:
 	IMAGE_DB=$(BUILD)/fdeq_part/6_final.odb IMAGE_FILE=doc/images/fdeq_part_routed.png IMAGE_WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl
 	IMAGE_DB=$(BUILD)/fdeq/6_final.odb IMAGE_FILE=doc/images/fdeq_routed.png IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl
+	IMAGE_DB=$(BUILD)/fdeq/7_eco.odb IMAGE_FILE=doc/images/fdeq_eco_routed.png IMAGE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/image.tcl
 
 # late kit update: the updated kit, then the ECO on the routed partition

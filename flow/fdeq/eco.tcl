@@ -9,6 +9,29 @@ proc block_views {block} {
   return [file join [file dirname $::env(BUILD_DIR)] $block abstract_eco]
 }
 
+# Cells resized to a master of the same width (flavour swaps) stay where
+# they are too. Left free, legalization moved two such swapped repeaters,
+# wire12153 by 1.2 um and wire12404 by 0.5 um, in the ECO of commit
+# 8015595, and the sign-off's frozen-placement check counts a move.
+proc lock_same_width {before} {
+  set locked {}
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    set old [$db findMaster $master]
+    if {$old ne "NULL" && [$old getWidth] == [[$inst getMaster] getWidth]
+        && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
 # routed database and updated kit
 # ECO_START and ECO_KIT point the run at other copies.
 set start $build/6_final.odb
@@ -108,6 +131,7 @@ set_case_analysis 0 $test_ports
 
 # legalization of new and resized cells
 set locked [lock_unchanged $places]
+set locked [concat $locked [lock_same_width $places]]
 detailed_placement
 unlock $locked
 check_legal_placement 7_eco
