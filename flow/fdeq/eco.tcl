@@ -161,6 +161,9 @@ set violations [congestion_markers $violations_file]
 if {$violations} {
   utl::warn FLW 66 "$violations routing violations remain, see $violations_file"
 }
+# the keep-outs come out again, see keepouts.tcl; the markers above were
+# judged with them in place
+set keepouts_removed [remove_keepouts]
 check_antennas -report_file $reports/7_eco_antennas.rpt
 check_legal_placement 7_eco
 global_connect
@@ -223,7 +226,8 @@ add_to_summary $summary "nets routed again for markers" [llength $rerouted] ""
 add_to_summary $summary "nets changed" $touched ""
 add_to_summary $summary "via keep-outs beside partitions" $via_bands ""
 add_to_summary $summary "tracks closed beside straps" $strap_tracks ""
-add_to_summary $summary "routing violations" $violations ""
+add_to_summary $summary "keep-outs removed after routing" $keepouts_removed ""
+add_to_summary $summary "routing violations (router, keep-outs in place)" $violations ""
 save_layout_image $reports/7_eco.png
 
 # GDS, with the partitions' ECO layouts

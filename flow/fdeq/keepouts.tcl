@@ -60,10 +60,28 @@ proc add_keepout {shapes layer x0 y0 x1 y1} {
   }
   set made 0
   foreach rect [odb::getRectangles $keep] {
-    odb::dbObstruction_create [ord::get_db_block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    lappend ::keepouts [odb::dbObstruction_create [ord::get_db_block] $layer \
+      [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     incr made
   }
   return $made
+}
+
+# The keep-outs guide the router only and are taken out of the database once
+# it has routed, so that the routed wires are judged against the design's
+# own shapes. In the second run of eco-top-5 the router's one marker was a
+# V6 cut of net _02384_ at x 55.968 to 55.996 um abutting the V6 band
+# outside u_part_0's west keep-out (cut spacing to the band itself), and in
+# make-signoff-1 all 5 markers were cuts inside the bands.
+set keepouts {}
+proc remove_keepouts {} {
+  set removed 0
+  foreach obstruction $::keepouts {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  set ::keepouts {}
+  return $removed
 }
 
 # Vias beside the partitions' keep-outs. The floorplan closes M1 to M6 for
