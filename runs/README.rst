@@ -315,3 +315,16 @@ overflow, DRC the detailed router's count.
      - 0 (top), 5 (ECO)
      - 4,599 (top), 4,628 (ECO)
      - make_signoff_1.rst
+   * - eco-top-5
+     - fdeq
+     - ECO on the updated kit on top-route-7's top, three runs (8015595, bb6aa40, c8b0dbf; 12
+       threads): test nets repaired with a 100 um wire limit, V5/V6 via bands only, same-width
+       resized cells locked, keep-outs removed after routing; sign-off recorded on the third:
+       SIGNOFF PASS, 30 checks
+     - -7.1 (routed), +6.0 (sign-off's slack group after 2 swaps)
+     - 0
+     - 15.1
+     - 0
+     - 1 (router, judged with the keep-outs), 0 (sign-off)
+     - 4,630
+     - eco_top_5.rst

@@ -18,20 +18,20 @@ fdeq,wire_length_um,537631
 fdeq_eco,bench_frame_cycles,64
 fdeq_eco,bench_out_latency_cycles,10
 fdeq_eco,bench_tap_latency_cycles,66
-fdeq_eco,cell_area_um2,4381.71
+fdeq_eco,cell_area_um2,4384.22
 fdeq_eco,core_area_um2,152011
 fdeq_eco,die_area_um2,152768
-fdeq_eco,eco_changed_pct,0.760685
+fdeq_eco,eco_changed_pct,0.830748
 fdeq_eco,excepted_endpoints,328
 fdeq_eco,exceptions,15
-fdeq_eco,hold_slack_ns,0.016986
+fdeq_eco,hold_slack_ns,0.015114
 fdeq_eco,max_delays_ns,10.95
 fdeq_eco,period_ns,0.95
-fdeq_eco,power_mw,60.1468
-fdeq_eco,setup_slack_ns,0.005839
+fdeq_eco,power_mw,60.1464
+fdeq_eco,setup_slack_ns,0.006004
 fdeq_eco,synth_cells,15741
 fdeq_eco,timed_endpoints,17743
-fdeq_eco,wire_length_um,538350
+fdeq_eco,wire_length_um,538490
 fdeq_part,bench_frame_cycles,64
 fdeq_part,bench_out_latency_cycles,10
 fdeq_part,bench_tap_latency_cycles,66

@@ -10,7 +10,7 @@ files.
 
 <img src="doc/images/fdeq_routed.png" width="600" alt="fdeq routed: the L outline with the frame-timing block's notch, five partitions on the lower leg and three above it, strips and channels between them">
 
-**Status: both levels signed off on the original kit, rebuilt by `make signoff` in one piece; the top's ECO on the updated kit is open.**
+**Status: both levels signed off on the original kit, rebuilt by `make signoff` in one piece; both levels' ECOs on the updated kit signed off.**
 The partition `fdeq_part` is signed off on the original kit
 (`signoff run signoff/fdeq_part.toml`: SIGNOFF PASS, run part-route-3, rebuilt with the same figures
 from an empty build folder at commit c869cfc in run top-route-3 and again on a new machine at commit
@@ -32,14 +32,19 @@ of 7ccc1a2): it rebuilt both levels' routed and final databases and the partitio
 top-route-7 and eco-part-3 (the top's clock-stage database differs in its bytes only),
 and its recorded sign-off runs gave SIGNOFF PASS on `fdeq_part`, `fdeq` and `fdeq_part_eco` with
 the same figures.
-The top's ECO on the updated kit is open. In make-signoff-1 it ran with routing keep-outs for the
-two causes of eco-top-4's 3 markers (`flow/fdeq/keepouts.tcl`): those markers did not come back,
-but the router put V2 and V4 cuts into the new via keep-outs, which left 5 markers of their own.
-Its recorded sign-off is SIGNOFF FAIL with 27 checks passing: routing open (the 5 markers) and
-electrical failed on one test_mode pin at 326 ps at SS (limit 320); setup +5.8 ps, hold
-+17.0 ps, 0.76% changed. The ECO script now keeps only the V5 and V6 keep-outs beside the west and east
-edges, where no cut entered; no run of that version has finished.
+The top's ECO on the updated kit is signed off in run eco-top-5 (runs/eco_top_5.rst, third run,
+`make fdeq-eco THREADS=12` at commit c8b0dbf on top-route-7's top and eco-part-3's partition):
+`signoff run signoff/fdeq_eco.toml --record` gave SIGNOFF PASS with 30 checks, setup +6.0 ps and
+hold +15.1 ps at every corner and mode, worst slew 307.4 ps (limit 320), clock slew 37.3 ps, port
+registers 19.6 ps from the mean arrival, IR 0.97%, no routing or DRC violation, 0.83% of
+instances changed by the command's count (limit 5%), no banned cell. Against make-signoff-1's top ECO (SIGNOFF FAIL: 5 routing
+markers, one test_mode pin at 326 ps) the script now repairs the test nets a second time with a
+100 um wire limit, keeps only the V5 and V6 via keep-outs beside the west and east edges, locks
+flavour-swapped cells for legalization, and takes its routing keep-outs out of the database after
+routing. That ECO has not yet been rebuilt by `make signoff` from a clean checkout.
 The RTL is frozen at commit 971e2ea.
+
+<img src="doc/images/fdeq_eco_routed.png" width="600" alt="fdeq after its ECO on the updated kit (eco-top-5): the same floorplan and wiring, drawn from the ECO's routed database">
 
 <img src="doc/images/fdeq_part_routed.png" width="300" alt="fdeq_part routed: register-file columns on the west and east edges, pins on the south edge">
 
@@ -84,7 +89,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 | power, top with partitions, workload | | 59.5 mW | top-route-7 |
 | routing violations, top | 0 | 0 (router and DRC deck) | top-route-7 |
 | ECO on the updated kit, partition | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 29 checks; 2.15% changed, no banned cell; setup +6.6 ps, hold +14.7 ps | eco-part-2, eco-part-3 (same figures) |
-| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | FAIL: 27 checks pass; setup +5.8 ps, hold +17.0 ps, IR, clocks, DRC and LVS met; 1 slew pin at 326 ps (limit 320); 5 routing markers in the ECO's own via keep-outs; 0.76% changed (command's count), no banned cell | make-signoff-1 (eco-top-4: OPEN, 3 markers) |
+| ECO on the updated kit, top | SIGNOFF PASS, at most 5% of instances changed | SIGNOFF PASS, 30 checks; 0.83% changed (command's count), no banned cell; setup +6.0 ps, hold +15.1 ps; worst slew 307.4 ps | eco-top-5 (make-signoff-1: FAIL, 5 markers and 1 slew pin) |
 | SLVT share of cells | 35% | 9.1% partition, 9.3% after its ECO, 2.5% top | top-route-3 and top-route-5 (`scripts/cell_report.py`) |
 | SLVT flip-flops, latches, clock gates | none | 0 | part-route-3 |
 | channels between partitions | 12 um | 9.936 um (lower row), 6.48 um (upper row), 11.88 um (middle channel) | top-route-4 (`scripts/check_floorplan.py`) |
@@ -93,20 +98,22 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's ECO on the updated kit (make-signoff-1, SIGNOFF FAIL): 5 routing markers, V2 cut shorts
-  and a V4 cut spacing where the router put cuts into the ECO's via keep-outs beside u_part_0's
-  and u_part_2's west edges and the lower row's north edges. eco-top-4's markers (a VIA67 beside
-  u_part_0's M6 keep-out, an M7 wire beside a VSS strap) did not come back. The script now keeps
-  only the V5 and V6 keep-outs beside the west and east edges; no run of that version has
-  finished.
-- The top ECO's slew on the test_mode net wire15622/A: 326 ps at SS (limit 320) in
-  make-signoff-1, after the net was laid again around the keep-outs; the slew repair frees the
-  test inputs and repairs on M2 estimates, and the routed net still came out over the limit.
+- The top's ECO as signed off in eco-top-5 (script of c8b0dbf) has not been rebuilt by
+  `make signoff` from a clean checkout; make-signoff-1 ran the older script (SIGNOFF FAIL on the
+  top ECO).
+- The top ECO's routing keep-outs are taken out after routing, so the detailed router's own
+  count (1 marker in eco-top-5, a V6 cut abutting a band) is judged with them and the sign-off's
+  routing and DRC checks without them. The detailed router does not treat cut-layer keep-outs as
+  hard (make-signoff-1 put V2 and V4 cuts inside them).
+- In the ECO, slews queried in the same session right after `repair_design` came out as before
+  it, so the test-net repair reports only the slews before it and the cells it added
+  (flow/fdeq/test_nets.tcl); the routed slews are the sign-off's.
 - The repair round's routed timing differs from the timing it repaired on by up to about 20 ps
   either way, since its full global route may lay any net on another layer (top-route-7: +11.0 ps
   before routing, -11.0 ps after). The closing stage mends a few picoseconds by flavour swaps;
   larger drifts would need another round.
-- The top's sign-off margins are thin: setup +5.6 ps and hold +5.6 ps (top-route-7).
+- The top's sign-off margins are thin: setup +5.6 ps and hold +5.6 ps (top-route-7), and setup
+  +6.0 ps after its ECO on the updated kit (eco-top-5).
 - The top's repair round repairs slew with the test inputs held constant, as the functional
   constraints hold them, and the repair leaves constant nets alone, so the nets of scan_en and
   test_mode are not repaired there. In top-route-7 they stayed within the limit (worst slew of
