@@ -139,5 +139,12 @@ fdeq_eco, 30 passed** (antenna, rebuilt, faults and record not applicable).
 runs/signoff.csv took its figures in place of make-signoff-1's top ECO rows. The layout picture
 doc/images/fdeq_eco_routed.png is drawn from this run's database (``make images``).
 
-Not done: this ECO has not been rebuilt by ``make signoff`` from a clean checkout. The setup
-margin (+6.0 ps) stays as thin as the top's on the original kit.
+Rebuild: make-signoff-1's clone (a clean checkout with its own build folder, whose top and
+partition databases that run had built from empty) was moved to commit 970a191 and ran ``make
+fdeq-eco THREADS=12`` (only the top ECO's fingerprint had changed). Its 7_eco.odb, 7_eco.def and
+7_eco.v are byte for byte those of this run; its 7_eco.gds is the same layout by KLayout's
+LayoutDiff (197 cells each), with 1,176 bytes differing; its SPEF differs in the ``*DATE`` line
+only. The sign-off was not run again there.
+
+Not done: ``make signoff`` in one piece with this ECO script. The setup margin (+6.0 ps) stays as
+thin as the top's on the original kit.

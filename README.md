@@ -41,7 +41,9 @@ instances changed by the command's count (limit 5%), no banned cell. Against mak
 markers, one test_mode pin at 326 ps) the script now repairs the test nets a second time with a
 100 um wire limit, keeps only the V5 and V6 via keep-outs beside the west and east edges, locks
 flavour-swapped cells for legalization, and takes its routing keep-outs out of the database after
-routing. That ECO has not yet been rebuilt by `make signoff` from a clean checkout.
+routing. `make fdeq-eco` at commit 970a191 in make-signoff-1's clean-checkout build folder rebuilt
+its database, DEF and netlist byte for byte (its GDS is the same layout); `make signoff` has not
+run in one piece with this ECO script.
 The RTL is frozen at commit 971e2ea.
 
 <img src="doc/images/fdeq_eco_routed.png" width="600" alt="fdeq after its ECO on the updated kit (eco-top-5): the same floorplan and wiring, drawn from the ECO's routed database">
@@ -98,9 +100,9 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 Listed with their figures in `signoff/pending` where a check names them, and in runs/:
 
-- The top's ECO as signed off in eco-top-5 (script of c8b0dbf) has not been rebuilt by
-  `make signoff` from a clean checkout; make-signoff-1 ran the older script (SIGNOFF FAIL on the
-  top ECO).
+- `make signoff` has not run in one piece with the top ECO's script of c8b0dbf (make-signoff-1
+  ran the older script, SIGNOFF FAIL on the top ECO); its ECO stage alone rebuilt eco-top-5's
+  database byte for byte in that run's clean-checkout build folder.
 - The top ECO's routing keep-outs are taken out after routing, so the detailed router's own
   count (1 marker in eco-top-5, a V6 cut abutting a band) is judged with them and the sign-off's
   routing and DRC checks without them. The detailed router does not treat cut-layer keep-outs as
