@@ -98,7 +98,7 @@ files' typical-only Liberty (with a 10% derate) or on the partition's abstract a
 
 ## Open items
 
-Listed with their figures in `signoff/pending` where a check names them, and in runs/:
+`signoff/pending` is empty: no sign-off check fails at any level in the recorded runs named above. Open items, with their runs in runs/:
 
 - `make signoff` has not run in one piece with the top ECO's script of c8b0dbf (make-signoff-1
   ran the older script, SIGNOFF FAIL on the top ECO); its ECO stage alone rebuilt eco-top-5's
