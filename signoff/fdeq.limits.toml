@@ -83,3 +83,10 @@ max = 12
 [[goal]]
 figure = "bench_max_tap_latency_cycles"   # last beat of an error value to its tap write
 max = 76
+
+# the frozen outline: the L in its 616 x 248 um bounding box, which is the
+# area that the figure counts; the partitions at 54% utilization, the 12 um
+# channels and the strips set it
+[[goal]]
+figure = "die_area_um2"
+max = 152768
