@@ -390,7 +390,13 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        16 in that sweep. A tap write of word 34 of term 2 that arrives while slots 0 to 15 are
        written waits for the free edge at 1127, which falls between the read and the write of
        slot 17's update, so that update writes only the other half of the word. The tap has
-       two acceptable values, and the other half of the word one.
+       two acceptable values, and the other half of the word one. The error frame for frame
+       21 pauses before slot 17, so slots 17 to 31 of term 0 are applied a sweep late and the
+       term's macro is not written before slot 17's update reads word 34 at 1638. A second
+       tap write, to the y tap of that word in partition 0, starts at 1626 and lands before
+       the read or after it, and is checked the same way. In the testbench it lands at 1640,
+       the second edge of the update's cancel window, where the first write lands on the
+       first.
 
 .. list-table:: Figures of the cases
    :header-rows: 1
@@ -459,9 +465,9 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 0
      - 0
    * - ``apb``
-     - 1707
+     - 2030
      - 11 to 75
-     - 657
+     - 753
      - 0
      - 0
      - 0
@@ -471,9 +477,11 @@ idle with no slot pending at the end, the drain must be at least 100 lines, ``ER
 equal 8 for each dropped or replaced slot, and the tap latency must stay within 76 cycles. For
 every error frame whose input frame and the four after it are whole and contiguous, each slot
 must be applied exactly when its second beat comes by edge T+2s+253, unless it was replaced or
-waited for the other buffer. For the case ``apb`` the generator tries the tap write at each of
-250 landing edges and requires exactly two final values, with every output that differs between
-them masked.
+waited for the other buffer. For the case ``apb`` the generator tries each tap write at each of
+250 landing edges, with the earlier write landed, and requires exactly two final values. The
+writes are in different partitions. Every combination of their early and late landings is then
+run, each tap must end with the value of its own write's landing, and every output that differs
+between the runs must be masked.
 
 Regenerating and checking
 -------------------------
@@ -495,3 +503,99 @@ Testbench
 ---------
 
 The testbench's runs are described in the testbench itself.
+
+Mutation testing
+----------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and counts a mutant as caught when a testbench run fails or hangs. The bars
+are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
+top's testbench, so they are caught only through the top's ports. Each figure below was given by
+the command beside it, on the frozen RTL with the testbench and cases described here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - all
+     - control
+   * - ``fdeq``
+     - ``signoff run -j 4 signoff/fdeq.toml --only mutants --out build/exp/mutants/fdeq``
+     - 28 of 30
+     - 18 of 20
+   * - ``fdeq_part``
+     - ``signoff run -j 4 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
+     - 27 of 30
+     - 17 of 20
+
+Two checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat
+error frame is sent on every edge beside the APB reset trials, which leave the core counting,
+until ``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after
+the carry into the third byte. This catches top mutant 98, which lets the third byte of the count
+of rejected frames step on every edge while the second byte holds 0xff. The second tap write of
+the case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write
+landing on the second edge of the cancel window must cancel.
+
+The survivors are listed below by the number the check gives them. A mutant marked equivalent
+in the top changes only signals that no port of the top shows, although the partition's own
+ports would show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and number
+     - mutant
+     - reason
+   * - ``fdeq`` 14
+     - enable of the clock gate of the error store's write port stuck at 1 (``u_part_2``)
+     - Equivalent. The register file writes only when its own write-enable pin is high, and that
+       pin carries the same enable, so a write clock on every edge writes nothing more.
+   * - ``fdeq`` 20
+     - bit 6 of ``shifted`` inverted in ``shifted > 21'sd511`` (``u_part_1``, filter limit)
+     - Equivalent. A 21-bit value exceeds 511 exactly when its sign bit is clear and one of bits
+       19 to 9 is set, so bit 6 cannot change the comparison.
+   * - ``fdeq`` 96
+     - the filter's ``sum_valid`` stuck at 1 (``u_part_1``)
+     - Equivalent in the top. It changes the partition's ``out_valid``, which the top leaves
+       open, and lets the output register reload the held sum on every edge. That value is the
+       one it holds, apart from the edges after a reset before the first result, and the top
+       takes ``out_data`` only on the edges that follow a result.
+   * - ``fdeq`` 101
+     - ``frame_active`` of the input stage held at 1 after the first frame (``u_part_4``)
+     - Survivor. The beat count then runs on between frames, and ``pair_next`` holds back a tap
+       write of word 0 by one edge at every grid point. This changes the result only when the
+       write would land on a grid point that no frame starts on and the next frame starts one
+       edge later, whose filter read of word 0 then sees the old tap. The testbench does not
+       control the edge at which a tap write reaches a partition.
+   * - ``fdeq_part`` 13
+     - ``read_slot == index[4:0]`` stuck at 0 in ``replaced``
+     - Survivor. A slot that a visit takes on the edge of its buffer's takeover is also counted
+       as replaced, so ``ERR_DROPPED`` rises by 8 more. This is the takeover on the edge of a
+       visit of a pending slot of the buffer's previous frame, listed under Undefined
+       situations, where how often that slot is counted is left open, so no case may check it.
+   * - ``fdeq_part`` 19
+     - ``beat_valid`` stuck at 1 in ``!beat_valid`` of ``active_next``
+     - Equivalent in the top. A frame cut by ``in_valid`` falling stays active until its count
+       reaches 63, and the top passes on no beat without a first beat once its own frame has
+       ended, so only ``pair_next`` changes. It holds back a tap write by one edge on the edges
+       at which the gradient unit, on the same grid, reads that word itself, and a new frame
+       clears the count before it can read the word on the next edge.
+   * - ``fdeq_part`` 31
+     - the filter's ``read_done`` stuck at 1
+     - Equivalent in the top. The filter then computes on every edge, but each stage still
+       takes only the stage before it, so k edges after a read stage k holds the same value as
+       in the design. The top takes ``out_data`` only on the edges that follow a result and
+       leaves ``out_valid`` open.
+   * - ``fdeq_part`` 96
+     - ``sum_valid`` stuck at 1 where the filter's ``out_valid`` takes it
+     - Equivalent in the top. It changes only the partition's ``out_valid``, which the top
+       leaves open.
+   * - ``fdeq_part`` 99
+     - the filter's ``tap_valid`` stuck at 1, in reset as well
+     - Equivalent in the top, as for mutant 31, one stage later.
+   * - ``fdeq_part`` 100
+     - ``frame_active`` of the error stage kept at 1 after beat 63
+     - Equivalent in the top. The top passes a partition at most 64 beats of an accepted error
+       frame and starts every later one with a first beat, which restarts the count, so the
+       frame left active never takes another beat.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
 import os
 import random
 import sys
@@ -209,12 +210,13 @@ def setup_model(case):
     return model
 
 
-def advance(model, case, stop, landing_delay=None, reads=None):
+def advance(model, case, stop, delays=None, reads=None):
     """Steps the model up to line stop.
 
-    The tap write of during.hex is requested landing_delay lines after its start line,
-    and not at all when landing_delay is None.
+    A tap write of during.hex is requested delays[start] lines after its start line,
+    and not at all when its start line is not in delays.
     """
+    delays = delays or {}
     outputs = []
     while model.edge < stop:
         edge = model.edge
@@ -224,7 +226,7 @@ def advance(model, case, stop, landing_delay=None, reads=None):
                 value, _ = model.apb_read(TAP_DATA)
                 if reads is not None:
                     reads.setdefault(start, set()).add(value)
-            if kind == "write" and landing_delay is not None and start + landing_delay == edge:
+            if kind == "write" and start in delays and start + delays[start] == edge:
                 model.request_tap_write(index, value)
         line = case.lines[edge] if edge < len(case.lines) else Line()
         outputs.append(model.step(line.ports()))
@@ -318,7 +320,10 @@ def landing_outcomes(base, case, start, index):
 
     Every trial runs until the write has landed and the update of the word that was
     in flight at the start has been written, and stops before the next update reads it.
+    Earlier writes must have landed in base.
     """
+    if base.tap_requests:
+        raise ValueError("%s: tap write at line %d meets an earlier one" % (case.name, start))
     nominal = fork(base)
     advance(nominal, case, start + LANDING_WINDOW + 100)
     word_writes = [edge for edge, tap, _ in nominal.tap_log if tap == index]
@@ -331,7 +336,7 @@ def landing_outcomes(base, case, start, index):
         advance(chain, case, start + delay)
         trial = fork(chain)
         while trial.tap_requests or trial.edge <= max(start + delay, settled):
-            advance(trial, case, trial.edge + 1, delay)
+            advance(trial, case, trial.edge + 1, {start: delay})
         if next_read is not None and trial.edge >= next_read:
             raise ValueError("%s: tap write lands after the next update" % case.name)
         outcomes.setdefault(trial.taps[index], delay)
@@ -350,41 +355,59 @@ def simulate(case):
     case.line(length - 1)
 
     reads = {}
-    writes = [entry for entry in case.during if entry[0] == "write"]
+    writes = sorted((entry for entry in case.during if entry[0] == "write"), key=lambda entry: entry[1])
     if not writes:
         model = setup_model(case)
         outputs = advance(model, case, length, reads=reads)
         check_idle(case, model, length)
-        return [model], [expect_hex(output) for output in outputs], None, reads
-    if len(writes) > 1:
-        raise ValueError("%s: one tap write during traffic at most" % case.name)
-    _, start, index, _ = writes[0]
+        return [model], [expect_hex(output) for output in outputs], {}, reads
+    partitions = [split_tap_index(entry[2])[0] for entry in writes]
+    if len(set(partitions)) != len(partitions):
+        raise ValueError("%s: two tap writes during traffic in one partition" % case.name)
 
+    # two outcomes of each write, found with the earlier writes landed early
+    first = writes[0][1]
     base = setup_model(case)
-    prefix = advance(base, case, start, reads=reads)
-    outcomes = landing_outcomes(base, case, start, index)
-    if len(outcomes) != 2:
-        raise ValueError("%s: %d outcomes of the tap write" % (case.name, len(outcomes)))
+    prefix = advance(base, case, first, reads=reads)
+    choices = ({}, {})
+    walker = copy.deepcopy(base)
+    for _, start, index, _ in writes:
+        advance(walker, case, start, choices[0])
+        found = landing_outcomes(walker, case, start, index)
+        if len(found) != 2:
+            raise ValueError("%s: %d outcomes of the tap write at line %d" % (case.name, len(found), start))
+        choices[0][start], choices[1][start] = sorted(found.values())
 
+    # Every combination of early and late landings is run. The writes are in different
+    # partitions, so each tap must end by its own write's landing alone.
     models = []
     runs = []
-    for delay in sorted(outcomes.values()):
+    either = {}
+    for pattern in itertools.product((0, 1), repeat=len(writes)):
+        choice = {start: choices[late][start] for (_, start, _, _), late in zip(writes, pattern)}
         model = copy.deepcopy(base)
-        runs.append(advance(model, case, length, delay, reads))
+        runs.append(advance(model, case, length, choice, reads))
         check_idle(case, model, length)
         models.append(model)
+        for (_, _, index, _), late in zip(writes, pattern):
+            either.setdefault(index, (set(), set()))[late].add(model.taps[index])
+    for index, (early, late) in either.items():
+        if len(early) != 1 or len(late) != 1 or early == late:
+            raise ValueError("%s: tap %d does not end by its own write" % (case.name, index))
+        either[index] = (pack_tap(early.pop()), pack_tap(late.pop()))
 
-    _, _, slot, side, _ = split_tap_index(index)
-    masked = {line for edge, read_slot, read_side, line in models[0].filter_log
-              if edge >= start and (read_slot, read_side) == (slot, side)}
+    masked = set()
+    for _, start, index, _ in writes:
+        _, _, slot, side, _ = split_tap_index(index)
+        masked |= {line for edge, read_slot, read_side, line in models[0].filter_log
+                   if edge >= start and (read_slot, read_side) == (slot, side)}
     expect = []
     for line in range(length):
-        early = prefix[line] if line < start else runs[0][line - start]
-        late = prefix[line] if line < start else runs[1][line - start]
-        if early != late and line not in masked:
+        early = prefix[line] if line < first else runs[0][line - first]
+        if line not in masked and any(run[line - first] != early for run in runs if line >= first):
             raise ValueError("%s: unmasked output differs on line %d" % (case.name, line))
         expect.append(expect_hex(early, line in masked and early.out_valid))
-    return models, expect, index, reads
+    return models, expect, either, reads
 
 
 def render_setup(case, length):
@@ -425,15 +448,15 @@ def read_all(models, address):
     return values
 
 
-def render_checks(case, models, either_index):
+def render_checks(case, models, either):
     lines = []
     for check in case.checks:
         if check[0] == "tap":
             for model in models:
                 model.apb_write(TAP_INDEX, check[1])
             values = read_all(models, TAP_DATA)
-            if check[1] == either_index:
-                early, late = (pack_tap(model.taps[check[1]]) for model in models)
+            if check[1] in either:
+                early, late = either[check[1]]
                 lines.append(word(KIND_TAP_EITHER, check[1], early))
                 lines.append(word(KIND_TAP_OR, check[1], late))
                 continue
@@ -467,7 +490,7 @@ def render_figures(model, length):
 
 
 def write_case(case, folder):
-    models, expect, either_index, reads = simulate(case)
+    models, expect, either, reads = simulate(case)
     length = len(expect)
     figures = render_figures(models[0], length)
     files = {
@@ -477,7 +500,7 @@ def write_case(case, folder):
     }
     if case.during:
         files["during.hex"] = render_during(case, models, reads)
-    files["check.hex"] = render_checks(case, models, either_index)
+    files["check.hex"] = render_checks(case, models, either)
     files["figures.txt"] = figures
 
     path = os.path.join(folder, case.name)
@@ -768,7 +791,7 @@ def extremes():
 def apb():
     case = Case("apb", 1009)
     written = workload_setup(case, tap_writes=16)
-    for frame in range(24):
+    for frame in range(30):
         case.input_frame(64 * frame, case.rng.randint(3, 5))
     for frame in range(13):
         case.error_frame(64 * frame + 2 * 64 + 5, frame)
@@ -781,16 +804,27 @@ def apb():
     # and before it writes it, so that update keeps only its other half.
     case.error_frame(965, 13, length=34, pauses={32: 85})
     case.error_frame(1084, 14, limit=60)
-    for frame in range(15, 21):
+    for frame in range(15, 20):
+        case.error_frame(64 * frame + 3 * 64 + 5, frame)
+
+    # The error frame for frame 21 pauses before slot 17, so slots 17 to 31 of term 0 are
+    # applied a sweep late and the term's macro is free until slot 17 writes it at 1641. A
+    # tap write of word 34 of partition 0 lands before that update reads the word at 1638,
+    # or after it. Started at 1626, it reaches the partition in the testbench on the second
+    # edge after the read, which only the update's last check before its write can cancel.
+    case.error_frame(1477, 21, limit=60, pauses={34: 64})
+    for frame in range(22, 25):
         case.error_frame(64 * frame + 3 * 64 + 5, frame)
 
     stable_early = tap_index(2, 2, 5, 0, 1)
     target = tap_index(4, 2, 17, 0, 0)
     stable_late = tap_index(6, 0, 27, 1, 1)
+    second_target = tap_index(0, 0, 17, 0, 1)
     case.during_read(391, stable_early)
     case.during_write(1094, target, (1234, -2345))
     case.during_read(1352, stable_late)
-    checked = [stable_early, target, target + 1, stable_late]
+    case.during_write(1626, second_target, (-3456, 2100))
+    checked = [stable_early, target, target + 1, stable_late, second_target, second_target - 1]
     case.check_taps(checked + written + case.random_taps())
     case.check_registers()
     return case

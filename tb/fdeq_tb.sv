@@ -917,6 +917,20 @@ module fdeq_tb;
     drive_idle();
   endtask
 
+  // a one-beat error frame on every edge
+  task automatic drive_short_frames(int frames);
+    @(negedge clk);
+    for (int lane = 0; lane < 8; lane++)
+      err_data[32 * lane +: 32] = $urandom;
+    for (int frame = 0; frame < frames; frame++) begin
+      err_valid = 1'b1;
+      err_first = 1'b1;
+      err_frame = 4'(frame);
+      @(negedge clk);
+    end
+    drive_idle();
+  endtask
+
   task automatic drive_error_frame(logic [3:0] number, int source);
     @(negedge clk);
     for (int beat = 0; beat < 64; beat++) begin
@@ -1606,6 +1620,7 @@ module fdeq_tb;
   // both resets at their minimum length, at every clk offset across one access
   logic [31:0] trial_ref_exp;
   logic [31:0] trial_ctrl;
+  bit          short_frames_done;
 
   task automatic reset_trial(int variant, int offset);
     bit write_access;
@@ -1688,9 +1703,31 @@ module fdeq_tb;
     trial_ref_exp = 32'($urandom_range(1, 15));
     apb_write(REF_EXP, trial_ref_exp);
     span = int'(apb_cycles) + int'(4.0 * pclk_period / clk_period);
-    for (int variant = 0; variant < 3; variant++)
+    for (int variant = 0; variant < 3; variant++) begin
+      // The apb resets leave the core counting, so rejected error frames run beside them
+      // until ERR_REJECTED nears the carry into its third byte. It is read there and again
+      // after the carry.
+      if (variant == 1) begin
+        require(!cfg_adapt, "ADAPT set before the rejected frames");
+        short_frames_done = 1'b0;
+        fork
+          begin
+            drive_short_frames(int'(32'h0000_ff80 - count_rejected));
+            short_frames_done = 1'b1;
+          end
+        join_none
+      end
       for (int offset = 0; offset <= span; offset++)
         reset_trial(variant, offset);
+      if (variant == 1) begin
+        wait (short_frames_done);
+        compare_counters();
+        drive_short_frames(int'(32'h0001_0040 - count_rejected));
+        compare_counters();
+        require(count_rejected == 32'h0001_0040,
+                $sformatf("bench expected 65600 rejected frames, counted %0d", count_rejected));
+      end
+    end
     $display("bench: reset trials over %0d clk offsets in each of 3 cases", span + 1);
   endtask
 
