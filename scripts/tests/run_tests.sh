@@ -97,6 +97,23 @@ expect 1 "only a flat netlist is read" python3 $scripts/cell_report.py $work/two
 expect 1 "is missing or empty" $report $work/empty.odb
 expect 1 "PDK_ROOT is not set" env -u PDK_ROOT python3 $scripts/cell_report.py $work/fdeq_part.v
 
+# cell kinds
+kinds="$odb_python $scripts/cell_kinds.py"
+for variant in grown unknown refunctioned clock_hold; do
+  $odb_python $scripts/tests/grow_cells.py $work/fdeq_part.odb $work/part_$variant.odb $variant >/dev/null || exit 1
+done
+synth="--synth $work/fdeq_part.v"
+expect 0 "PASS cells of exactly one kind: 9,760 of 9,760" $kinds $work/fdeq_part.odb $synth
+expect 0 "hold buffers                      0          2         +2" $kinds $work/part_grown.odb $synth
+expect 0 "clock tree                        1          5         +4" $kinds $work/part_grown.odb $synth
+expect 0 "slew and timing repair            1          4         +3" $kinds $work/part_grown.odb $synth
+expect 0 "removed                           1          0         -1" $kinds $work/part_grown.odb $synth
+expect 1 "FAIL cells of exactly one kind: 9,760 of 9,761, not mystery_0 (BUFx2_ASAP7_75t_R)" $kinds $work/part_unknown.odb $synth
+expect 1 "not u_core.out_0 (INVx2_ASAP7_75t_R)" $kinds $work/part_refunctioned.odb $synth
+expect 1 "FAIL clock network cells outside the clock tree: hold8 (hold buffers)" $kinds $work/part_clock_hold.odb $synth
+expect 1 "build/checks/tests/1_synth.v is missing or empty" $kinds $work/fdeq_part.odb
+expect 1 "holds fdeq_part, build/checks/tests/fdeq.v holds fdeq" $kinds $work/fdeq_part.odb --synth $work/fdeq.v
+
 # instance changes
 changes="$odb_python $scripts/eco_changes.py"
 expect 0 "PASS instances changed: 0.00%" $changes $work/fdeq_part.odb $work/fdeq_part.odb
