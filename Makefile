@@ -15,6 +15,7 @@ fdeq_part_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*
 fdeq_part_SDC = constraints/fdeq_part_func.sdc constraints/fdeq_part_shift.sdc
 
 -include flow/fdeq.mk
+-include flow/views.mk
 
 # stages after synthesis: name, database, script, input
 STAGES := \
