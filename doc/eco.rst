@@ -556,18 +556,18 @@ on the unchanged databases with the updated rules.
      -
      - 1.2 / 0.9 / 0.9 ps
      - 1.4 / 1.2 / 1.0 ps
-   * - static IR drop, VDD, measured before the register files' specified power was added
+   * - static IR drop, VDD
      - 1.0% (partition), 1.5% (top)
      - 0.49% (3.41 mV)
      - 0.49% (3.42 mV)
-     - 0.46% (3.23 mV)
-     - 0.49% (3.45 mV)
-   * - static IR drop, VSS, measured before the register files' specified power was added
+     - 1.08% (7.55 mV)
+     - 1.08% (7.57 mV)
+   * - static IR drop, VSS
      - 1.0% (partition), 1.5% (top)
      - 0.45% (3.12 mV)
      - 0.45% (3.13 mV)
-     - 0.96% (6.71 mV)
-     - 0.97% (6.76 mV)
+     - 1.38% (9.67 mV)
+     - 1.39% (9.70 mV)
    * - SLVT share of the cells
      - 35%
      - 9.1% (part-route-4)
@@ -586,11 +586,14 @@ fdeq-eco`` run on each ECO database, and from the cell reports recorded with par
 top-route-7. The share rises because the pairs that replace SLVT gates are SLVT and because the
 setup repair swaps cells to faster flavours, SLVT among them.
 
-The IR rows were measured with the register files' power as their Liberty states it. They will be
-measured again with the power that the requirements give (2.0 mW for each 64x64 and 2.6 mW for
-each 128x64 register file), which the partition's limits now add. Each IR figure is static, with
-ideal supplies at the partition's 19 M6 pin shapes of each rail or at the top's feed points (69 for
-VDD and 66 for VSS).
+The IR rows are those of run power-1, which judged the same four databases again with the
+register files' specified power added (2.0 mW for each 64x64 and 2.6 mW for each 128x64 register
+file) and with the top's feed points on the crossings of their rail's M8 and M9 straps. Each IR
+figure is static, with ideal supplies at the partition's 19 M6 pin shapes of each rail or at the
+top's feed points (69 for VDD and 66 for VSS). The two levels add to 1.57% on VDD and 1.83% on VSS
+in both states, against 2.5% per rail. Before power-1 the same databases gave 0.46% and 0.96% at
+the top and 0.48% and 0.97% after its ECO (make-signoff-1 and eco-top-5), at about a third of the
+block's current.
 
 Not checked
 -----------

@@ -268,38 +268,59 @@ Each partition has M1 and M2 rails under its rows, M5 straps north to south and 
 west over its whole area, and brings both rails out as M6 pins. Over the macro columns the M5
 straps also tie the macros' M4 rails (1.536 um apart). The top carries M7 straps north to south over
 the whole L, which take the partitions' M6 pins and the top's own rows, M8 straps east to west, and
-M9 straps north to south. The chip feeds each rail at points on a 40 um array on the M9 straps.
+M9 straps north to south. The chip feeds each rail at points on a 40 um array on the M9 straps,
+VSS half the array east of VDD. Each point lies on a crossing of its rail's M8 and M9 straps, so
+that its current enters the via stack at once. A VSS array offset by half the array north as well
+put every VSS point midway between two VSS M8 straps, and at the register files' specified power
+the VSS drop at the partitions came out 2 to 3 mV above VDD's (run power-1).
 
 The static IR-drop limit of 2.5% per rail is shared between the levels because their drops add:
 1.5% for the top, from the feed points to the partition pins and the top's cells, and 1.0% inside a
 partition, from its M6 pins to every cell and macro pin.
 
-Macro power is taken from the macros' Liberty, which charges 1.345 pJ on each edge of each clock
-pin and 129 uW of leakage. A running clock pin therefore draws 2 x 1.345 pJ x 1.052 GHz = 2.83 mW,
-and a macro with both clocks running about 5.8 mW. Every macro clock pin is gated by its port
-enable in the memory wrapper, so an idle port draws no clock power.
+The register files' power in the IR analysis is their Liberty power at the workload's activity
+plus the specified 2.0 mW for each 64x64 and 2.6 mW for each 128x64 register file, 12.6 mW for the
+six of a partition. Liberty charges 1.345 pJ on each edge of each clock pin and 129 uW of leakage.
+Every clock pin is gated by its port enable in the memory wrapper, so in the workload the six
+register files draw 2.6 mW from Liberty, far below the 34.8 mW of six register files with every
+clock pin running. The straps over the macro columns are sized for that ungated figure, about
+25 mA for a column of three register files at 0.7 V.
 
-.. list-table:: Macro power (estimate)
+.. list-table:: Power in the workload (sign-off's power check, final databases)
    :header-rows: 1
 
-   * - basis
-     - per partition
-     - eight partitions
-   * - requirement's figures (2.0 mW per 64x64, 2.6 mW per 128x64)
-     - 12.6 mW
-     - 101 mW
-   * - Liberty, every clock running
-     - 34.8 mW
-     - 278 mW
-   * - Liberty, gated, sustained workload
+   * - part
+     - partition
+     - top's own cells
+     - block
+   * - combinational cells
+     - 1.01 mW
+     - 1.43 mW
+     - 9.5 mW
+   * - sequential cells
+     - 1.27 mW
+     - 2.19 mW
+     - 12.3 mW
+   * - clock network
+     - 1.55 mW
+     - 4.73 mW
+     - 17.1 mW
+   * - register files, Liberty
+     - 2.58 mW
+     -
      - 20.6 mW
-     - 165 mW
+   * - register files, specified
+     - 12.60 mW
+     -
+     - 100.8 mW
+   * - total
+     - 19.00 mW
+     - 8.34 mW
+     - 160.4 mW
 
-The workload row counts seven running clock pins per partition: four tap reads every cycle, one
-tap write per cycle over the four tap macros (one tap group per accepted frame), and the two stores
-read and written on every second cycle. The straps over the macro columns are sized for the
-ungated figure, about 25 mA for a column of three macros at 0.7 V. Cell power comes from the
-workload's activity in the power run.
+The figures are those of run power-1, in which each of the top's eight partitions counts with the
+19.00 mW of its own run. The block column adds eight partitions
+to the top's own cells.
 
 Clocks
 ------

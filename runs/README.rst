@@ -328,3 +328,25 @@ overflow, DRC the detailed router's count.
      - 1 (router, judged with the keep-outs), 0 (sign-off)
      - 4,630
      - eco_top_5.rst
+   * - cell-growth-1
+     - both
+     - cells of the final databases of top-route-7 and part-route-3 split by kind
+       (``scripts/cell_kinds.py``), and the top's hold buffers traced to their paths
+     -
+     -
+     -
+     -
+     -
+     - 4,353 (top), 4,022 (partition)
+     - cell_growth_1.rst
+   * - power-1
+     - both
+     - sign-off recorded again on all four databases with the register files' specified power;
+       the top's feed points moved onto the crossings of their rail's M8 and M9 straps (1c27651)
+     - +2.6 (partition), +5.6 (top)
+     -
+     - 12.7 (partition), 5.6 (top)
+     -
+     - 0
+     -
+     - power_1.rst

@@ -10,7 +10,7 @@ fdeq,exceptions,15
 fdeq,hold_slack_ns,0.005589
 fdeq,max_delays_ns,10.95
 fdeq,period_ns,0.95
-fdeq,power_mw,59.5482
+fdeq,power_mw,160.348
 fdeq,setup_slack_ns,0.005613
 fdeq,synth_cells,15741
 fdeq,timed_endpoints,17743
@@ -27,7 +27,7 @@ fdeq_eco,exceptions,15
 fdeq_eco,hold_slack_ns,0.015114
 fdeq_eco,max_delays_ns,10.95
 fdeq_eco,period_ns,0.95
-fdeq_eco,power_mw,60.1464
+fdeq_eco,power_mw,160.946
 fdeq_eco,setup_slack_ns,0.006004
 fdeq_eco,synth_cells,15741
 fdeq_eco,timed_endpoints,17743
@@ -42,7 +42,7 @@ fdeq_part,excepted_endpoints,0
 fdeq_part,exceptions,4
 fdeq_part,hold_slack_ns,0.012702
 fdeq_part,period_ns,0.95
-fdeq_part,power_mw,6.40101
+fdeq_part,power_mw,19.001
 fdeq_part,setup_slack_ns,0.00263
 fdeq_part,synth_cells,27643
 fdeq_part,timed_endpoints,11618
@@ -58,7 +58,7 @@ fdeq_part_eco,excepted_endpoints,0
 fdeq_part_eco,exceptions,4
 fdeq_part_eco,hold_slack_ns,0.014693
 fdeq_part_eco,period_ns,0.95
-fdeq_part_eco,power_mw,6.45813
+fdeq_part_eco,power_mw,19.0581
 fdeq_part_eco,setup_slack_ns,0.006622
 fdeq_part_eco,synth_cells,27643
 fdeq_part_eco,timed_endpoints,11618
