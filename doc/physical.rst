@@ -49,7 +49,7 @@ Outline and regions
    * - north strip
      - 0 to 308
      - 220 to 248
-     - APB slave, register file and its crossings to ``clk``, scan and test pins
+     - APB slave, register file and its crossings to ``clk``
 
 The implementation departs from these figures where the hardened partition came out larger than
 planned (98.064 x 98.280 um against 96 x 96 um): the lower row stands at y 18.36 and the upper row
@@ -111,20 +111,36 @@ Pins and layers
    * - side
      - pins
      - count
-     - layers
+     - layer
    * - west edge of the lower leg
-     - ``clk``, ``rst_n``, ``in_*``, ``err_*``. Lanes 0 to 4 in the lower part, lanes 5 to 7 in the
-       upper part, with the input and error bits of a lane side by side
-     - 526
-     - M4, M6
+     - ``in_*``, ``err_*``. Lanes 0 to 4 in the lower part, lanes 5 to 7 in the upper part, with
+       the input and error bits of a lane side by side. Between the two parts the frame controls,
+       ``scan_en``, ``test_mode`` and bits 16 to 18 of ``scan_in`` and ``scan_out``
+     - 532
+     - M4
    * - east edge of the lower leg
      - ``out_*``. Lanes 0 to 4 in the lower part, lanes 5 to 7 in the upper part
      - 326
-     - M4, M6
+     - M4
    * - north edge of the upper leg
-     - ``pclk``, ``presetn``, APB, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 123
-     - M5, M7
+     - ``pclk``, ``presetn``, APB. Bits 2p and 2p+1 of ``scan_in`` and ``scan_out`` above each of
+       P5 to P7
+     - 95
+     - M5
+   * - south edge
+     - ``clk`` and ``rst_n`` between P1 and P2. Bits 2p and 2p+1 of ``scan_in`` and ``scan_out``
+       below each of P0 to P4
+     - 22
+     - M5
+
+The table gives the pins as built. The plan had ``clk`` and ``rst_n`` on the west edge, every scan
+and test pin on the north edge, and a second layer on each edge (M6 on the west and east edges, M7
+on the north edge). ``clk`` and ``rst_n`` enter the south edge in the channel between P1 and P2
+because that point lies near the middle of their sinks and below the trunk that feeds the middle
+channel. Each partition's two chains pass through the top on pins straight below its own scan
+pins, or above them for the upper row, because a functional budget of 380 ps on those ports does
+not reach across the die. The position of every pin group is given in Integration notes, section
+Pins.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -140,9 +156,9 @@ Pins and layers
      - M7 to M9, fed on M9
 
 In ASAP7 M4 and M6 run east to west and M5 and M7 north to south. The spines therefore use M4 and
-M6 inside the south spine and the middle channel, and M2 is left to local wiring. The tap,
-configuration and scan buses of a partition come down from the north strip on M7 over the
-partitions. P3 and P4, which lie under the notch, take theirs along the middle channel first.
+M6 inside the south spine and the middle channel, and M2 is left to local wiring. The tap and
+configuration buses of a partition come down from the north strip on M7 over the partitions. P3
+and P4, which lie under the notch, take theirs along the middle channel first.
 
 Spines and latency
 ------------------
