@@ -161,10 +161,19 @@ signoff-checks:
 	python3 scripts/reset_sim.py fdeq_part --work $(BUILD)/reset_sim/fdeq_part || status=1; \
 	python3 scripts/reset_sim.py fdeq --work $(BUILD)/reset_sim/fdeq || status=1; \
 	python3 scripts/flat_timing.py $(BUILD) || status=1; \
+	python3 scripts/scan_shift.py fdeq_part $(BUILD)/fdeq_part/7_eco.v --work $(BUILD)/scan_shift/fdeq_part_eco \
+	  --threads $(THREADS) || status=1; \
+	python3 scripts/scan_shift.py fdeq $(BUILD)/fdeq/7_eco.v --partition $(BUILD)/fdeq_part/7_eco.v \
+	  --work $(BUILD)/scan_shift/fdeq_eco --threads $(THREADS) || status=1; \
+	python3 scripts/flat_timing.py $(BUILD) --top-netlist $(BUILD)/fdeq/7_eco.v --top-spef '$(BUILD)/fdeq/7_eco_{corner}.spef' \
+	  --block-netlist $(BUILD)/fdeq_part/7_eco.v --block-spef '$(BUILD)/fdeq_part/7_eco_{corner}.spef' \
+	  --output $(BUILD)/flat_timing_eco || status=1; \
 	$(PYTHON_OR) scripts/check_floorplan.py fdeq_part $(BUILD)/fdeq_part/3_place.odb --halo 1.08 || status=1; \
 	$(PYTHON_OR) scripts/check_floorplan.py fdeq $(BUILD)/fdeq/3_place.odb --halo 1.08 || status=1; \
 	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq_part/6_final.odb || status=1; \
 	$(PYTHON_OR) scripts/cell_report.py $(BUILD)/fdeq/6_final.odb || status=1; \
+	$(PYTHON_OR) scripts/cell_kinds.py $(BUILD)/fdeq_part/6_final.odb || status=1; \
+	$(PYTHON_OR) scripts/cell_kinds.py $(BUILD)/fdeq/6_final.odb || status=1; \
 	exit $$status
 
 # pictures for the documents, from the final databases and the top's ECO database

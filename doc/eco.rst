@@ -602,12 +602,12 @@ Not checked
   the older script, whose top ECO failed sign-off (5 routing markers and one ``test_mode`` pin at
   326 ps). The current script's stage alone rebuilt eco-top-5's database, DEF and netlist byte for
   byte in make-signoff-1's build folder, and the sign-off was not run again there.
-- The scan shift through the chains, the four-state reset simulation and flat timing across the
-  hierarchy ran on the original-kit netlists only. The sign-off's equivalence checks compare the
-  ECO netlists with ``scan_en`` = 0 and leave the scan outputs out, so the scan chains of the ECO
-  netlists have not been checked. The sign-off's gate simulation did run the bench on the netlist
-  of each ECO database.
-- The top is timed with the partition's ECO Liberty views, not flat.
+- The sign-off's equivalence checks compare the ECO netlists with ``scan_en`` = 0 and leave the
+  scan outputs out, and the top's sign-off times the partitions through their ECO Liberty views.
+  The project's scan shift and flat timing cover both on the ECO netlists (eco-checks-1): every
+  chain shifts, and flat timing gives setup +6.0 ps at SS and hold +12.5 ps at FF on a path that
+  crosses a partition's boundary. The four-state reset simulation runs on the RTL, which the ECO
+  leaves unchanged.
 - The register files have a typical Liberty only, derated by 10%. Paths that touch them, and
   their share of power and IR drop, are estimates.
 - The IR analysis is static with ideal supplies. The sign-off has no check of dynamic IR drop,

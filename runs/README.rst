@@ -350,3 +350,26 @@ overflow, DRC the detailed router's count.
      - 0
      -
      - power_1.rst
+   * - views-1
+     - both
+     - ``make views`` on copies of the final and ECO databases (top-route-7, part-route-4,
+       eco-top-5, eco-part-3): both sets read back, 43 of 43 items, port slacks through the
+       Liberty within 2.4 ps of the database
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_1.rst
+   * - eco-checks-1
+     - both
+     - scan shift and flat timing on the ECO netlists of eco-part-3 and eco-top-5: every chain
+       shifts; flat setup +6.0 ps at SS, hold +12.5 ps at FF
+     - +6.0 (flat)
+     - 0
+     - 12.5 (flat)
+     -
+     -
+     -
+     - eco_checks_1.rst

@@ -171,6 +171,28 @@ The drops of the two levels add to 1.57% on VDD and 1.83% on VSS, before and aft
 the 2.5% per rail.
 The "before" figures are make-signoff-1's recorded runs on the same databases.
 
+Timing
+------
+
+The databases are unchanged, so timing is as before. The worst paths of the recorded runs
+(``checks.slack`` of each report):
+
+.. code-block:: text
+
+   fdeq_part      setup/func/SS  +2.63 ps   u_filter.g_term[2].g_part[0].u_multiplier.data_real[6]_reg/QN to u_filter.product[233]_reg/D
+   fdeq_part      hold/func/FF   +12.70 ps  error_write_data[43]_reg/QN to u_error_store.u_macro/wdata_in[43]
+   fdeq           setup/func/SS  +5.61 ps   u_sequencer.accept_event_reg/QN to accepted_count[31]_reg/D
+   fdeq           hold/func/FF   +5.59 ps   energy_seen_reg/QN to step[2]_reg/SI
+   fdeq_part_eco  setup/func/SS  +6.62 ps   u_filter.g_term[0].g_part[0].u_multiplier.data_imag[1]_reg/QN to u_filter.product[557]_reg/D
+   fdeq_part_eco  hold/func/FF   +14.69 ps  u_gradient.new_word[63]_reg/QN to u_filter.product[55]_reg/SI
+   fdeq_eco       setup/func/SS  +6.00 ps   err_frame_q[2]_reg/QN to g_lane[4].u_spine_in.part_err_first_reg/D
+   fdeq_eco       hold/func/FF   +15.11 ps  g_lane[5].u_spine_out.tap_word[4]_reg/QN to g_lane[5].u_spine_in.part_tap_wdata[24]_reg/SI
+
+The top's power check notes that each ``fdeq_part`` counts with the 19 mW of its own run (19.06 mW
+in the ECO). Its ``power/instances.tsv`` lists the eight partitions at 0 W, since their Liberty
+views carry no power, and its total of 160.35 mW is the top's own 8.34 mW and eight times the
+partition's 19.00 mW, register files' specified power included.
+
 Runs
 ----
 
