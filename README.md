@@ -79,9 +79,9 @@ and feed points, and `make views` and `signoff run --release` have not run on su
 - The long top-level nets (spines, tap returns, repeater chains) are not held to M4 to M7, and
   the top was not routed again, since the IR fix left its grid unchanged. No per-net layer range
   was found in the installed OpenROAD: `set_routing_layers` takes one range for signal nets and
-  one for clock nets, and a database net carries no layer limits. On the path from
-  `err_frame_q[2]_reg` into lane 4, one of the top's worst setup paths, the repeater net
-  net12097 runs 85.5 of its 137 um on M2 in the final database.
+  one for clock nets, and a database net carries no layer limits. The repeater net
+  net12097, which carries `error_shift[2]` from the `err_frame_q` registers toward the lanes'
+  `part_err_shift[2]` registers, runs 85.5 of its 137 um on M2 in the final database.
 - The top's remaining VSS drop lies about 2 mV above VDD's at the partitions after the feed-point
   change, and the west strip has no VSS M9 strap west of x = 39 um; neither is traced further.
 - Setup margins are thin: +2.6 ps in the partition and +5.6 ps at the top on the original kit.
