@@ -359,4 +359,11 @@ Not checked and open
   compared.
 - The TT corner and the shift mode were read back but their port slacks were not compared, and
   ``fdeq_part.v`` was compared with its LEF only, not timed flat with its SPEF.
-- ``make views`` has run on the copy alone, not on ``build``.
+
+Working build folder
+--------------------
+
+``make views THREADS=4`` then ran at commit f3125aa in the working build folder, which holds the
+same databases (1,521 s, 1.0 GB at most). Both sets were read back with 43 of 43 items passed, and
+the port slacks through the Liberty came within 1.24, 0.57, 0.33 and 0.58 ps of the database in
+the final set and within 2.39, 0.88, 0.61 and 0.60 ps in the ECO set, as on the copy.
