@@ -373,3 +373,15 @@ overflow, DRC the detailed router's count.
      -
      -
      - eco_checks_1.rst
+   * - clock-share-1
+     - fdeq
+     - clock stage alone from top-route-7's placement (4 threads), taps and gates behind shared
+       split buffers with their common delay moved in front: hold buffers 4,922 to 3,998, delay
+       cells 701 to 214; not routed, flow unchanged
+     - -87.4 (stage)
+     - -122.0 (stage)
+     - 6.3 (stage)
+     -
+     -
+     - 4,088 (stage)
+     - clock_share_1.rst

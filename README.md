@@ -73,9 +73,11 @@ and feed points, and `make views` and `signoff run --release` have not run on su
   on all four configurations, as the release run.
 - Hold buffers at the top (8,187 of its 29,973 cells) come mostly from timing derate on the
   unshared clock branches of neighbouring registers: every clock gate, strip tap and partition
-  hangs on the trunk through its own delay chain (runs/cell_growth_1.rst). Sharing the chains of
-  a strip, or hanging the clock gates on their strip's tree, would remove most of them; this
-  needs a new clock stage and a full run of the top, not yet done.
+  hangs on the trunk through its own delay chain (runs/cell_growth_1.rst). At the clock stage
+  alone, shared delay ahead of neighbouring taps and gates took the stage's hold buffers from
+  4,922 to 3,998 and its delay cells from 701 to 214 (runs/clock_share_1.rst). The change is not
+  in the flow: it needs a full run of the top, its ECO and their sign-off, and the input-port
+  paths, now most of the remaining buffers, need an earlier tap for the port registers.
 - The long top-level nets (spines, tap returns, repeater chains) are not held to M4 to M7, and
   the top was not routed again, since the IR fix left its grid unchanged. No per-net layer range
   was found in the installed OpenROAD: `set_routing_layers` takes one range for signal nets and
