@@ -204,3 +204,12 @@ total power is 19.06 mW for the partition and 160.95 mW for the top.
 
 Not checked: the drop of each partition instance at the top is the sign-off command's figure for
 the instance as a whole, and current density is not judged.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` judged the same databases in a clean checkout, with
+the recorded figures of runs/signoff.csv to compare against. It gave SIGNOFF PASS on
+``fdeq_part`` (29 checks) and ``fdeq_part_eco`` (30) at commit 917b9d8 and on ``fdeq`` (30) at
+commit c09d940, whose testbench is that of 691d0f6. The run on ``fdeq_eco`` did not finish before these lines were written. This is not the release run, which
+builds every database from an empty build folder with ``make signoff`` before it judges them.
