@@ -211,5 +211,6 @@ Release bars
 ``signoff run signoff/NAME.toml --release`` judged the same databases in a clean checkout, with
 the recorded figures of runs/signoff.csv to compare against. It gave SIGNOFF PASS on
 ``fdeq_part`` (29 checks) and ``fdeq_part_eco`` (30) at commit 917b9d8 and on ``fdeq`` (30) at
-commit c09d940, whose testbench is that of 691d0f6. The run on ``fdeq_eco`` did not finish before these lines were written. This is not the release run, which
+commit c09d940, whose testbench is that of 691d0f6, and on ``fdeq_eco`` (31) at commit c09d940 as
+well. This is not the release run, which
 builds every database from an empty build folder with ``make signoff`` before it judges them.

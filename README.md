@@ -67,8 +67,8 @@ both. The RTL is frozen at commit 971e2ea.
 The block is not released: `make signoff` has not run in one piece with the current ECO script
 and feed points, and `make views` and `signoff run --release` have not run on such a build. On
 the power-1 databases, `make views` passed its read-back in the working build folder, and
-`signoff run --release` gave SIGNOFF PASS on `fdeq_part`, `fdeq_part_eco` and `fdeq`
-(runs/power_1.rst, Release bars).
+`signoff run --release` gave SIGNOFF PASS on all four configurations (runs/power_1.rst,
+Release bars).
 
 ## Open items
 
