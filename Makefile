@@ -128,30 +128,14 @@ ci-early: fdeq_part-place fdeq-synth
 	signoff run signoff/fdeq_part.toml --early $(BUILD)/fdeq_part/3_place.odb --out $(SIGNOFF_CI)/fdeq_part-early
 	signoff run signoff/fdeq.toml --early $(BUILD)/fdeq/1_synth.v --out $(SIGNOFF_CI)/fdeq-early
 
-# sign-off: every level from the sources to GDS, the sign-off command on
-# each, and the project's own checks. Every step runs, and the target fails
-# at the end if any of them failed. The partition's ECO (about 12 GB) runs
-# beside the sign-off runs of both levels, and the project's checks beside
-# the sign-off run of the top's ECO; the top's route and ECO stages (about
-# 39 GB each) run alone. The recorded runs follow one another, since each
-# renews its row of runs/signoff.csv.
-SIGNOFF_OUT = $(BUILD)/signoff
+# sign-off: every level from the sources to GDS, both ECOs, the sign-off
+# command with the release bars on all four configurations (each recorded
+# in runs/signoff.csv), the project's own checks and the hand-off views;
+# flow/signoff.sh says which steps run side by side and why
 
 .PHONY: signoff signoff-checks
-signoff: fdeq_part-final fdeq-final
-	@status=0; mkdir -p $(SIGNOFF_OUT); \
-	{ $(MAKE) --no-print-directory fdeq_part-eco > $(SIGNOFF_OUT)/fdeq_part-eco.log 2>&1 && echo 0 || echo 1; } > $(SIGNOFF_OUT)/fdeq_part-eco.rc & \
-	signoff run signoff/fdeq_part.toml --record --out $(SIGNOFF_OUT)/fdeq_part || status=1; \
-	signoff run signoff/fdeq.toml --record --out $(SIGNOFF_OUT)/fdeq || status=1; \
-	wait; cat $(SIGNOFF_OUT)/fdeq_part-eco.log; \
-	[ "$$(cat $(SIGNOFF_OUT)/fdeq_part-eco.rc)" = 0 ] || { echo "fdeq_part-eco failed"; status=1; }; \
-	signoff run signoff/fdeq_part_eco.toml --record --out $(SIGNOFF_OUT)/fdeq_part_eco || status=1; \
-	$(MAKE) --no-print-directory fdeq-eco || status=1; \
-	{ $(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 && echo 0 || echo 1; } > $(SIGNOFF_OUT)/checks.rc & \
-	signoff run signoff/fdeq_eco.toml --record --out $(SIGNOFF_OUT)/fdeq_eco || status=1; \
-	wait; cat $(SIGNOFF_OUT)/checks.log; \
-	[ "$$(cat $(SIGNOFF_OUT)/checks.rc)" = 0 ] || { echo "signoff-checks failed"; status=1; }; \
-	exit $$status
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) MAKE="$(MAKE)" bash flow/signoff.sh
 
 signoff-checks:
 	@status=0; \

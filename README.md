@@ -108,14 +108,16 @@ top (`lock`, `design`, `bench`, `mutants`, `coverage`), synthesis, floorplan and
 `fdeq_part` with the flow's checks, the floorplan targets, and `signoff run --early` on both
 levels. It takes about 20 minutes.
 
-    make signoff THREADS=12     # both levels to GDS, sign-off of each, the kit update, both ECOs, project checks
-    make views                  # hand-off views from the final and the ECO databases (build/views/)
+    make signoff THREADS=12     # both levels to GDS, the kit update, both ECOs, sign-off with the release
+                                # bars on all four, project checks, and the views of both sets (build/views/)
+    make views                  # the hand-off views alone, from databases already built
     make help                   # stages per level
 
 Flow stages are make targets per level and are redone when the content of their inputs changes.
 Results repeat exactly at a fixed thread count (12 for the recorded top runs). `make signoff`
-takes about five and a half hours, and the top's route stage peaks at about 38 GB, so nothing
-large may run beside it on a 48 GB machine. `build/` holds every result and is not committed.
+runs the flow stages one after another and the steps that need no later stage beside them
+(flow/signoff.sh names them); the top's route stage peaks at about 38 GB, so nothing large may
+run beside it on a 48 GB machine. `build/` holds every result and is not committed.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's
 sign-off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3,
