@@ -58,18 +58,27 @@ at y 128.52, which gives the south spine 17.82 um of core height and keeps the m
 north strip at 20.66 um. The south spine was raised from 13.5 um when global routing showed its M4
 tracks full; ``flow/fdeq/README.rst`` gives the placements as built and the reasons.
 
-.. list-table:: Partition placements (all R0)
+.. list-table:: Partition placements, all R0 (planned, and as built in top-route-7's final database)
    :header-rows: 1
 
    * - instance
-     - x
-     - y
+     - x planned
+     - x as built
+     - y planned
+     - y as built
    * - ``u_part_0`` to ``u_part_4``
      - 56, 162, 268, 374, 480
+     - 56.16, 164.16, 272.16, 380.16, 488.16
      - 16
+     - 18.36
    * - ``u_part_5`` to ``u_part_7``
      - 4, 106, 208
+     - 0, 104.544, 209.088
      - 124
+     - 128.52
+
+As built, the lower row's channels are 9.94 um and the upper row's 6.48 um, the east strip is 29.78 um
+wide east of ``u_part_4``, and ``u_part_5`` stands on the west edge rather than 4 um clear of it.
 
 Partition
 ---------
