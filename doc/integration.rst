@@ -73,9 +73,10 @@ Both states are rebuilt from a clean checkout by two targets:
 
 ``make signoff`` (flow/signoff.sh) builds the partition from synthesis to GDS and its views, the
 top through its route, repair round, closing and final stages, then the updated kit, the
-partition's ECO and its views and the top's ECO. It runs the sign-off command with the release
-bars on all four databases, each run rewriting its row of ``runs/signoff.csv``, the project's
-checks, and ``make views`` for both sets, and fails at the end if any step failed. The flow stages
+partition's ECO and its views and the top's ECO. It runs the sign-off command on all four
+databases, first recorded, each run rewriting its row of ``runs/signoff.csv``, and then with the
+release bars, which compare the figures with that row. It also runs the project's
+checks and ``make views`` for both sets, and fails at the end if any step failed. The flow stages
 run one after another; the sign-off runs, the partition's ECO, the checks and the views run beside
 the top's stages where memory allows. The recorded top databases were made with 12 threads, and
 results repeat exactly at a fixed thread count. The top's route stage peaks near 38 GB, so nothing

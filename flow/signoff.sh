@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: both levels from the sources to GDS, both ECOs, the
-# sign-off command with the release bars on fdeq_part, fdeq, fdeq_part_eco
-# and fdeq_eco (each run recorded in runs/signoff.csv), the project's own
-# checks and the hand-off views of both sets. Every step runs; the script
+# sign-off command on fdeq_part, fdeq, fdeq_part_eco and fdeq_eco, first
+# recorded in runs/signoff.csv and then with the release bars, which compare
+# the figures with that record, the project's own checks and the hand-off
+# views of both sets. Every step runs; the script
 # fails at the end if any step failed, and stops early only when a flow
 # stage fails, since nothing after it can run.
 #
@@ -20,8 +21,8 @@
 # A side step starts no make that reads the fingerprints of a stage that
 # the main line may be deciding at the same time: the partition's ECO is
 # made with its final database taken as it stands (-o), and the views and
-# the checks have no prerequisites. The sign-off runs hold a lock while
-# they run, since each renews its row of runs/signoff.csv. Side steps are
+# the checks have no prerequisites. A recorded run holds a lock while it
+# runs, since each renews its row of runs/signoff.csv. Side steps are
 # the first that the kernel ends if memory runs out (oom_score_adj 1000).
 #
 # Environment: BUILD, THREADS, MAKE; SIDE_CORES (default 3) for the side
@@ -49,9 +50,10 @@ step() {
   return $rc
 }
 
-# record NAME CORES: the sign-off command with the release bars, recorded
-record() {
-  flock "$OUT/record.lock" signoff run "signoff/$1.toml" --release --record -j "$2" --out "$OUT/$1"
+# sign NAME CORES: the recorded run, then the release bars against its record
+sign() {
+  flock "$OUT/record.lock" signoff run "signoff/$1.toml" --record -j "$2" --out "$OUT/$1" || return 1
+  signoff run "signoff/$1.toml" --release -j "$2" --out "$OUT/$1-release"
 }
 
 # side COMMAND...: in the background, first to go if memory runs out
@@ -72,13 +74,13 @@ flow() {
 }
 
 flow part-flow $MAKE --no-print-directory fdeq_part-final THREADS="$THREADS" BUILD="$BUILD"
-side step sign-fdeq_part record fdeq_part "$SIDE_CORES"
+side step sign-fdeq_part sign fdeq_part "$SIDE_CORES"
 
 flow top-route $MAKE --no-print-directory fdeq-route THREADS="$THREADS" BUILD="$BUILD"
 part_eco() {
   step part-eco $MAKE --no-print-directory fdeq_part-eco -o "$BUILD/fdeq_part/6_final.odb" \
     THREADS="$THREADS" BUILD="$BUILD" || return 1
-  step sign-fdeq_part_eco record fdeq_part_eco "$SIDE_CORES"
+  step sign-fdeq_part_eco sign fdeq_part_eco "$SIDE_CORES"
 }
 side part_eco
 part_eco_pid=$!
@@ -87,13 +89,13 @@ flow top-final $MAKE --no-print-directory fdeq-final THREADS="$THREADS" BUILD="$
 say "waiting for the partition's ECO"
 wait $part_eco_pid
 
-side step sign-fdeq record fdeq "$SIDE_CORES"
+side step sign-fdeq sign fdeq 4
 side step views-final $MAKE --no-print-directory views-final THREADS="$SIDE_CORES" BUILD="$BUILD"
 flow top-eco $MAKE --no-print-directory fdeq-eco THREADS="$THREADS" BUILD="$BUILD"
 
-side step checks $MAKE --no-print-directory signoff-checks THREADS=6 BUILD="$BUILD"
+side step checks $MAKE --no-print-directory signoff-checks THREADS=4 BUILD="$BUILD"
 side step views-eco $MAKE --no-print-directory views-eco THREADS="$SIDE_CORES" BUILD="$BUILD"
-step sign-fdeq_eco record fdeq_eco 6
+step sign-fdeq_eco sign fdeq_eco 8
 wait
 
 # the logs in the order of the steps, then the verdicts
@@ -105,7 +107,7 @@ echo "===== summary"
 for name in part-flow sign-fdeq_part top-route part-eco sign-fdeq_part_eco top-final sign-fdeq views-final top-eco \
             checks views-eco sign-fdeq_eco; do
   rc=$(cat "$OUT/$name.rc" 2>/dev/null || echo "did not end")
-  verdict=$(grep -h -o "SIGNOFF [A-Z]*" "$OUT/$name.log" 2>/dev/null | tail -n 1)
+  verdict=$(grep -h -o "^SIGNOFF [A-Z]*" "$OUT/$name.log" 2>/dev/null | paste -s -d ' ' | sed 's/ SIGNOFF/, then SIGNOFF/')
   echo "$name: status $rc${verdict:+, $verdict}"
   [ "$rc" = 0 ] || failed=1
 done

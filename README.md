@@ -108,8 +108,8 @@ top (`lock`, `design`, `bench`, `mutants`, `coverage`), synthesis, floorplan and
 `fdeq_part` with the flow's checks, the floorplan targets, and `signoff run --early` on both
 levels. It takes about 20 minutes.
 
-    make signoff THREADS=12     # both levels to GDS, the kit update, both ECOs, sign-off with the release
-                                # bars on all four, project checks, and the views of both sets (build/views/)
+    make signoff THREADS=12     # both levels to GDS, the kit update, both ECOs, the recorded sign-off and the
+                                # release bars on all four, project checks, views of both sets (build/views/)
     make views                  # the hand-off views alone, from databases already built
     make help                   # stages per level
 
