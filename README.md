@@ -87,8 +87,12 @@ Release bars).
   one for clock nets, and a database net carries no layer limits. The repeater net
   net12097, which carries `error_shift[2]` from the `err_frame_q` registers toward the lanes'
   `part_err_shift[2]` registers, runs 85.5 of its 137 um on M2 in the final database.
-- The top's remaining VSS drop lies about 2 mV above VDD's at the partitions after the feed-point
-  change, and the west strip has no VSS M9 strap west of x = 39 um; neither is traced further.
+- The top's VSS drop lies 2.5 mV above VDD's at the partitions. ir-trace-1 (runs/ir_trace_1.rst)
+  traced it to the phase of the top's M7 straps over the partitions: the analysis draws each
+  partition's current at the middle of its M6 supply pins, which lies 1.57 um from a VDD strap and
+  3.83 um from a VSS strap. Strap pairs 0.9 um either side of that point are estimated to bring the
+  top to about 0.95% on VDD and 1.04% on VSS. The change is in the floorplan stage, so it needs the
+  top's whole flow and was not run. The west strip's missing VSS M9 strap is not the cause.
 - Setup margins are thin: +2.6 ps in the partition and +5.6 ps at the top on the original kit.
 - The top ECO's routing keep-outs are taken out after routing, so the detailed router's own count
   (1 marker in eco-top-5) is judged with them and the sign-off's routing and DRC checks without
