@@ -15,7 +15,8 @@
 #   beside the top's floorplan to route   sign-off of fdeq_part
 #   beside the top's repair to final      the partition's ECO (about 14 GB),
 #                                         then sign-off of fdeq_part_eco
-#   beside the top's ECO                  sign-off of fdeq, views of the final set
+#   beside the top's ECO                  sign-off of fdeq_part_eco until done,
+#                                         sign-off of fdeq, views of the final set
 #   beside the sign-off of fdeq_eco       the project's checks, views of the ECO set
 #
 # A side step starts no make that reads the fingerprints of a stage that
@@ -86,8 +87,13 @@ side part_eco
 part_eco_pid=$!
 
 flow top-final $MAKE --no-print-directory fdeq-final THREADS="$THREADS" BUILD="$BUILD"
+
+# The top's ECO needs the partition's ECO database, not its sign-off, which
+# goes on beside the top's ECO.
 say "waiting for the partition's ECO"
-wait $part_eco_pid
+while [ ! -f "$OUT/part-eco.rc" ] && kill -0 $part_eco_pid 2>/dev/null; do
+  sleep 20
+done
 
 side step sign-fdeq sign fdeq 4
 side step views-final $MAKE --no-print-directory views-final THREADS="$SIDE_CORES" BUILD="$BUILD"
