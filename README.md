@@ -75,18 +75,19 @@ Release bars).
 - `make signoff` in one piece from a clean checkout, then `make views` and `signoff run --release`
   on all four configurations, as the release run.
 - Hold buffers at the top (8,187 of its 29,973 cells) come mostly from timing derate on the
-  unshared clock branches of neighbouring registers: every clock gate, strip tap and partition
-  hangs on the trunk through its own delay chain (runs/cell_growth_1.rst). At the clock stage
-  alone, shared delay ahead of neighbouring taps and gates took the stage's hold buffers from
-  4,922 to 3,998 and its delay cells from 701 to 214 (runs/clock_share_1.rst). The change is not
-  in the flow: it needs a full run of the top, its ECO and their sign-off, and the input-port
-  paths, now most of the remaining buffers, need an earlier tap for the port registers.
-- The long top-level nets (spines, tap returns, repeater chains) are not held to M4 to M7, and
-  the top was not routed again, since the IR fix left its grid unchanged. No per-net layer range
+  unshared clock branches of neighbouring registers and from the input-port paths
+  (runs/cell_growth_1.rst). At the clock stage alone, shared delay ahead of neighbouring taps and
+  gates took the stage's hold buffers from 4,922 to 3,998 (runs/clock_share_1.rst), and a tap of
+  their own for the input port registers, two delay steps early, took them to 3,197 with those
+  registers 40.6 ps from the mean clock arrival against the 47.5 ps bar (runs/clock_share_2.rst).
+  Neither is in the flow: they need a full run of the top, its ECO and their sign-off.
+- The long top-level nets (spines, tap returns, repeater chains) are not held to M4 to M7. The
+  top's global route already sends the worst fifth of the nets by slack first, onto the layers of
+  least resistance (`-resistance_aware -critical_nets_percentage 20`), but no per-net layer range
   was found in the installed OpenROAD: `set_routing_layers` takes one range for signal nets and
-  one for clock nets, and a database net carries no layer limits. The repeater net
-  net12097, which carries `error_shift[2]` from the `err_frame_q` registers toward the lanes'
-  `part_err_shift[2]` registers, runs 85.5 of its 137 um on M2 in the final database.
+  one for clock nets, and a database net carries no layer limits. The repeater net net12097, which
+  carries `error_shift[2]` from the `err_frame_q` registers toward the lanes' `part_err_shift[2]`
+  registers, runs 85.5 of its 137 um on M2 in the final database.
 - The top's VSS drop lies 2.5 mV above VDD's at the partitions. ir-trace-1 (runs/ir_trace_1.rst)
   traced it to the phase of the top's M7 straps over the partitions: the analysis draws each
   partition's current at the middle of its M6 supply pins, which lies 1.57 um from a VDD strap and
