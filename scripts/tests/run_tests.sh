@@ -221,5 +221,12 @@ expect 1 "FAIL func slow: sta exited with 1" $flat_timing --sdc func=$flat/fault
 expect 1 "FAIL func slow: timed out (limit 1 s" $flat_timing $func --corners slow --timeout 1
 expect 1 "sta is not on PATH" env PATH=/nonexistent $bare_python $scripts/flat_timing.py $flat --top tiny --block tiny_part $func
 
+# make signoff's schedule, with stand-ins for make and the sign-off command
+schedule="bash $scripts/tests/signoff_schedule.sh"
+expect 0 "schedule in order" $schedule pass $work/schedule_pass
+expect 1 "a flow stage failed, see $work/schedule_flow_fails/build/signoff/top-final.log" \
+  $schedule flow_fails $work/schedule_flow_fails
+expect 1 "sign-fdeq_part_eco: status 1, SIGNOFF FAIL" $schedule signoff_fails $work/schedule_signoff_fails
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
