@@ -598,10 +598,12 @@ block's current.
 Not checked
 -----------
 
-- ``make signoff`` has not run in one piece with the top ECO's current script. make-signoff-1 ran
-  the older script, whose top ECO failed sign-off (5 routing markers and one ``test_mode`` pin at
-  326 ps). The current script's stage alone rebuilt eco-top-5's database, DEF and netlist byte for
-  byte in make-signoff-1's build folder, and the sign-off was not run again there.
+- ``make signoff`` has not yet finished in one piece with the top ECO's current script.
+  make-signoff-1 ran the older script, whose top ECO failed sign-off (5 routing markers and one
+  ``test_mode`` pin at 326 ps). The current script's stage alone rebuilt eco-top-5's database, DEF
+  and netlist byte for byte in make-signoff-1's build folder. The release run release-1 was still
+  in the top's ECO when this was written, after the partition's ECO had passed both its sign-off
+  runs there.
 - The sign-off's equivalence checks compare the ECO netlists with ``scan_en`` = 0 and leave the
   scan outputs out, and the top's sign-off times the partitions through their ECO Liberty views.
   The project's scan shift and flat timing cover both on the ECO netlists (eco-checks-1): every

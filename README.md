@@ -64,16 +64,19 @@ counts. On the ECO netlists the scan shift passes through every chain and flat t
 +6.0 ps at SS and hold +12.5 ps at FF (runs/eco_checks_1.rst); `make signoff-checks` now runs
 both. The RTL is frozen at commit 971e2ea.
 
-The block is not released: `make signoff` has not run in one piece with the current ECO script
-and feed points, and `make views` and `signoff run --release` have not run on such a build. On
-the power-1 databases, `make views` passed its read-back in the working build folder, and
-`signoff run --release` gave SIGNOFF PASS on all four configurations (runs/power_1.rst,
-Release bars).
+The block is not released yet. The release run, release-1 (runs/release_1.rst), is `make signoff
+THREADS=12` of commit fb64579 in a fresh clone with an empty build folder, with the recorded and
+release-bar sign-off runs of all four configurations, the project's checks and both sets of views
+inside the target. It started at 00:33 UTC on 27 December 2026 and had not finished when this
+commit was made. By then the flow had rebuilt both levels' final databases and the partition's ECO
+database byte for byte as power-1 signed them off, the partition and its ECO were SIGNOFF PASS in
+their recorded runs and with the release bars, and the views of the final set had passed their
+read-back. Until it ends and is recorded, the figures above stay those of power-1, and release 1.0
+is not named.
 
 ## Open items
 
-- `make signoff` in one piece from a clean checkout, then `make views` and `signoff run --release`
-  on all four configurations, as the release run.
+- The release run release-1 is to be finished and recorded, and release 1.0 named from it.
 - Hold buffers at the top (8,187 of its 29,973 cells) come mostly from timing derate on the
   unshared clock branches of neighbouring registers and from the input-port paths
   (runs/cell_growth_1.rst). At the clock stage alone, shared delay ahead of neighbouring taps and
