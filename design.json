@@ -74,6 +74,7 @@
    "+test=cut",
    "+test=extremes",
    "+test=apb",
+   "+test=cutreads",
    "+test=resets"
   ],
   "timescale": "1ns/1ps"

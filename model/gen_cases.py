@@ -830,7 +830,36 @@ def apb():
     return case
 
 
-CASES = (workload, gaps, stop, late, phase, exponent, cut, extremes, apb)
+def cutreads():
+    case = Case("cutreads", 1010)
+    case.preset()
+    case.register_write(CTRL, ctrl(5, adapt=False))
+    case.register_write(REF_EXP, 4)
+
+    # Frames cut by the next first beat, with no idle edge between them: the filter reads
+    # the tap macros on every edge but only the words of the slots the frames reach. Frames of
+    # 20 beats reach slots 0 to 9 and frames of 62 beats slots 0 to 30, and the reads below
+    # name slots that no frame reaches, in term 0 and term 3 and both halves.
+    first_reads = [tap_index(0, 0, 27, 0, 0), tap_index(5, 3, 12, 1, 1), tap_index(7, 1, 31, 1, 0)]
+    second_reads = [tap_index(0, 0, 31, 0, 0), tap_index(3, 2, 31, 1, 1)]
+    for index in first_reads + second_reads:
+        case.tap_write(index, (case.rng.randint(-3000, 3000), case.rng.randint(-3000, 3000)))
+    start = 0
+    for _ in range(45):
+        start = case.input_frame(start, case.rng.randint(3, 5), length=20)
+    second = start
+    for _ in range(15):
+        start = case.input_frame(start, case.rng.randint(3, 5), length=62)
+    for number, index in enumerate(first_reads):
+        case.during_read(100 + 260 * number, index)
+    for number, index in enumerate(second_reads):
+        case.during_read(second + 100 + 300 * number, index)
+    case.check_taps(first_reads + second_reads + case.random_taps())
+    case.check_registers()
+    return case
+
+
+CASES = (workload, gaps, stop, late, phase, exponent, cut, extremes, apb, cutreads)
 
 
 def generate(folder):

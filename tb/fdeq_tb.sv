@@ -1137,6 +1137,8 @@ module fdeq_tb;
           end else begin
             apb_read(TAP_DATA, value);
             check_value($sformatf("tap 0x%03h read during traffic", address), data, value);
+            $display("bench: tap 0x%03h read during traffic in %0d cycles of clk, bound %0d", address,
+                     apb_cycles, tap_bound());
           end
           require(apb_cycles <= longint'(tap_bound()),
                   $sformatf("tap access of during.hex word %0d took %0d cycles, bound %0d", index, apb_cycles, tap_bound()));
@@ -1797,7 +1799,8 @@ module fdeq_tb;
     line_count = 0;
     tracker_reset();
     case (test_name)
-      "workload", "gaps", "stop", "late", "phase", "exponent", "cut", "extremes", "apb": run_case(test_name);
+      "workload", "gaps", "stop", "late", "phase", "exponent", "cut", "extremes", "apb", "cutreads":
+        run_case(test_name);
       "resets": run_resets();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -74,6 +74,7 @@ module fdeq_part #(
   logic [3:0][63:0]           update_data;
   logic [3:0][63:0]           update_written;
   logic [3:0]                 access_read;
+  logic [3:0]                 access_steal;
   logic [3:0]                 access_write;
   logic [5:0]                 access_word;
   logic                       access_half;
@@ -81,6 +82,8 @@ module fdeq_part #(
   logic                       preset_write;
   logic [5:0]                 preset_word;
   logic [3:0][63:0]           tap_word;
+  logic [3:0][63:0]           read_value;
+  logic [3:0]                 mirror_valid;
   logic [3:0]                 read_enable;
   logic [3:0][5:0]            read_word;
   logic [3:0]                 other_write;
@@ -148,6 +151,7 @@ module fdeq_part #(
     .update_data       (update_data),
     .update_written    (update_written),
     .access_read       (access_read),
+    .access_steal      (access_steal),
     .access_write      (access_write),
     .access_word       (access_word),
     .access_half       (access_half),
@@ -155,6 +159,8 @@ module fdeq_part #(
     .preset_write      (preset_write),
     .preset_word       (preset_word),
     .tap_word          (tap_word),
+    .read_value        (read_value),
+    .mirror_valid      (mirror_valid),
     .read_enable       (read_enable),
     .read_word         (read_word),
     .other_write       (other_write),
@@ -262,6 +268,7 @@ module fdeq_part #(
     .preset_write          (preset_write),
     .preset_word           (preset_word),
     .access_read           (access_read),
+    .access_steal          (access_steal),
     .access_write          (access_write),
     .access_word           (access_word),
     .access_half           (access_half),
@@ -273,9 +280,11 @@ module fdeq_part #(
     .update_read_next      (update_read_next),
     .update_read_word_next (update_read_word_next),
     .update_write_next     (update_write_next),
+    .frame_start           (frame_start),
+    .mirror_valid          (mirror_valid),
     .read_enable           (read_enable),
     .read_word             (read_word),
-    .tap_word              (tap_word)
+    .read_value            (read_value)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module fdeq_tap_access (
   output logic             preset_write,
   output logic [5:0]       preset_word,
   output logic [3:0]       access_read,
+  output logic [3:0]       access_steal,
   output logic [3:0]       access_write,
   output logic [5:0]       access_word,
   output logic             access_half,
@@ -22,9 +23,11 @@ module fdeq_tap_access (
   input  logic [3:0]       update_read_next,
   input  logic [5:0]       update_read_word_next,
   input  logic [3:0]       update_write_next,
+  input  logic             frame_start,
+  input  logic [3:0]       mirror_valid,
   input  logic [3:0]       read_enable,
   input  logic [3:0][5:0]  read_word,
-  input  logic [3:0][63:0] tap_word
+  input  logic [3:0][63:0] read_value
 );
 
   typedef enum logic [2:0] {
@@ -50,6 +53,9 @@ module fdeq_tap_access (
   logic        served;
   logic        stored;
   logic        read_clash;
+  logic [1:0]  seek_macro;
+  logic [5:0]  seek_word;
+  logic        steal_next;
   logic [8:0]  index;
   logic        write;
   logic [31:0] data;
@@ -109,8 +115,21 @@ module fdeq_tap_access (
   // complete a gradient word whose other half this write cancelled.
   assign access_data = {request_data, request_data};
 
-  // reads, served by any read of the word once no preset runs
+  // reads, served by any read of the word once no preset runs, a stolen edge included
   assign served = state == SEEK && !preset_write && read_enable[access_macro] && read_word[access_macro] == access_word;
+
+  // A frame's filter reads take the read port on every edge of its beats, so a word that no
+  // frame reaches is never read while frames follow each other with no idle edge. The edge
+  // after a frame's first beat is the one edge on which the filter can read only word 0, and
+  // the tap bank holds a copy of word 0 of every macro. On that edge the tap bank gives the
+  // seeking read the macro's port and the filter and the gradient unit the copy, so a read is
+  // served within one frame start of its request. The gradient unit keeps the port when it
+  // reads another word on that edge, and a preset keeps every word.
+  assign seek_macro = load ? index[8:7] : access_macro;
+  assign seek_word  = load ? index[6:1] : access_word;
+  assign steal_next = state_next == SEEK && frame_start && mirror_valid[seek_macro] &&
+                      seek_word != 6'd0 && !preset_next &&
+                      !(update_read_next[seek_macro] && update_read_word_next != 6'd0);
 
   // writes, to a cycle in which neither the preset nor an update writes the macro and no
   // read takes the word, so that a read never meets a half-word write
@@ -156,22 +175,28 @@ module fdeq_tap_access (
     if (!rst_n) begin
       state        <= IDLE;
       access_read  <= '0;
+      access_steal <= '0;
       access_write <= '0;
       tap_done     <= 1'b0;
       tap_rdata    <= '0;
     end else begin
       state        <= state_next;
       access_read  <= '0;
+      access_steal <= '0;
       access_write <= '0;
       tap_done     <= stored || state == CAPTURE;
       if (state_next == SEEK) begin
-        access_read[load ? index[8:7] : access_macro] <= 1'b1;
+        access_read[seek_macro] <= 1'b1;
+      end
+      if (steal_next) begin
+        access_steal[seek_macro] <= 1'b1;
       end
       if (access_write_next) begin
         access_write[access_macro] <= 1'b1;
       end
-      if (state == CAPTURE) begin
-        tap_rdata <= access_half ? tap_word[access_macro][63:32] : tap_word[access_macro][31:0];
+      // the value of the served read, before the tap register can take the filter's copy
+      if (state == FLIGHT) begin
+        tap_rdata <= access_half ? read_value[access_macro][63:32] : read_value[access_macro][31:0];
       end
     end
   end

@@ -12,6 +12,7 @@ module fdeq_tap_bank (
   input  logic [3:0][63:0] update_data,
   input  logic [3:0][63:0] update_written,
   input  logic [3:0]       access_read,
+  input  logic [3:0]       access_steal,
   input  logic [3:0]       access_write,
   input  logic [5:0]       access_word,
   input  logic             access_half,
@@ -19,6 +20,8 @@ module fdeq_tap_bank (
   input  logic             preset_write,
   input  logic [5:0]       preset_word,
   output logic [3:0][63:0] tap_word,
+  output logic [3:0][63:0] read_value,
+  output logic [3:0]       mirror_valid,
   output logic [3:0]       read_enable,
   output logic [3:0][5:0]  read_word,
   output logic [3:0]       other_write,
@@ -43,6 +46,12 @@ module fdeq_tap_bank (
   logic [3:0][63:0] forward_mask;
   logic [3:0][63:0] read_data;
   logic [3:0][63:0] tap_next;
+  logic [3:0][63:0] written;
+  logic [3:0]       mirror_read;
+  logic [3:0]       mirror_write;
+  logic [3:0]       stolen;
+  logic [3:0][63:0] mirror;
+  logic [3:0][63:0] mirror_kept;
   logic [3:0][63:0] identity;
   logic [3:0]       tap_clk;
   logic [63:0]      tap_0;
@@ -61,12 +70,16 @@ module fdeq_tap_bank (
   // flops apart from the filter's. The filter, then the gradient unit, then the tap access
   // unit take the read address, and the preset, then an update, then the tap access unit
   // take the write port. Readers that meet always want the same word. An update that meets
-  // the preset is discarded, and a tap write that meets it is tried again.
+  // the preset is discarded, and a tap write that meets it is tried again. A tap read that
+  // steals the edge after a frame's first beat takes the read address before all of them,
+  // and the readers of word 0 on that edge get the copy of word 0 instead.
   for (genvar macro = 0; macro < 4; macro++) begin : g_port
     assign read_enable[macro] = filter_read | update_read[macro] | access_read[macro];
 
     always_comb begin
-      if (filter_read) begin
+      if (access_steal[macro]) begin
+        read_word[macro] = access_word;
+      end else if (filter_read) begin
         read_word[macro] = filter_word;
       end else if (update_read[macro]) begin
         read_word[macro] = update_read_word;
@@ -108,11 +121,19 @@ module fdeq_tap_bank (
   // forwarding of a write that meets a read of the same word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_done <= '0;
-      forward   <= '0;
+      read_done    <= '0;
+      forward      <= '0;
+      mirror_read  <= '0;
+      mirror_write <= '0;
+      stolen       <= '0;
     end else begin
       read_done <= read_enable;
       forward   <= collision;
+      for (int macro = 0; macro < 4; macro++) begin
+        mirror_read[macro]  <= read_enable[macro] & (read_word[macro] == 6'd0);
+        mirror_write[macro] <= write_enable[macro] & (write_word[macro] == 6'd0);
+        stolen[macro]       <= access_steal[macro] & (filter_read | update_read[macro]);
+      end
     end
   end
 
@@ -135,15 +156,54 @@ module fdeq_tap_bank (
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       if (!forward[macro]) begin
-        tap_next[macro] = read_data[macro];
+        read_value[macro] = read_data[macro];
       end else if (forward_source[macro] == FROM_PRESET) begin
-        tap_next[macro] = identity[macro];
+        read_value[macro] = identity[macro];
       end else if (forward_source[macro] == FROM_UPDATE) begin
-        tap_next[macro] = (update_written[macro] & forward_mask[macro]) | (access_data & ~forward_mask[macro]);
+        read_value[macro] = (update_written[macro] & forward_mask[macro]) | (access_data & ~forward_mask[macro]);
       end else begin
-        tap_next[macro] = (access_data & forward_mask[macro]) | (read_data[macro] & ~forward_mask[macro]);
+        read_value[macro] = (access_data & forward_mask[macro]) | (read_data[macro] & ~forward_mask[macro]);
       end
     end
+  end
+
+  // copy of word 0 of each macro
+  // It takes every read of word 0 and every write to it, so that after the first of them it
+  // holds the word as a read on the edge before would return it. The copy is loaded one edge
+  // after the event and a write of the edge before is laid over it where the copy is read.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_mirror
+    always_comb begin
+      if (forward_source[macro] == FROM_PRESET) begin
+        written[macro] = identity[macro];
+      end else if (forward_source[macro] == FROM_UPDATE) begin
+        written[macro] = update_written[macro];
+      end else begin
+        written[macro] = access_data;
+      end
+    end
+
+    assign mirror_kept[macro] = mirror_write[macro] ?
+                                (written[macro] & forward_mask[macro]) | (mirror[macro] & ~forward_mask[macro]) :
+                                mirror[macro];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mirror_valid[macro] <= 1'b0;
+      end else if (mirror_read[macro] || (mirror_write[macro] && &forward_half[macro])) begin
+        mirror_valid[macro] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (mirror_read[macro]) begin
+        mirror[macro] <= read_value[macro];
+      end else if (mirror_write[macro]) begin
+        mirror[macro] <= mirror_kept[macro];
+      end
+    end
+
+    // the filter and the gradient unit read the copy on an edge that a tap read stole
+    assign tap_next[macro] = stolen[macro] ? mirror_kept[macro] : read_value[macro];
   end
 
   // tap macros
