@@ -95,7 +95,7 @@ while [ ! -f "$OUT/part-eco.rc" ] && kill -0 $part_eco_pid 2>/dev/null; do
   sleep 20
 done
 
-side step sign-fdeq sign fdeq 4
+side step sign-fdeq sign fdeq 6
 side step views-final $MAKE --no-print-directory views-final THREADS="$SIDE_CORES" BUILD="$BUILD"
 flow top-eco $MAKE --no-print-directory fdeq-eco THREADS="$THREADS" BUILD="$BUILD"
 
