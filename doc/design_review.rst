@@ -59,8 +59,11 @@ first beat of an input frame and E the edge that samples the first beat of an er
      - medium
      - An APB write takes the write port in a cycle in which the gradient unit does not write that
        macro and cancels an update of the word whose old value was read before it. A read is
-       served by the next read of the word. Outcomes are listed in the interface specification.
-     - apb
+       served by the next read of the word, and on the edge after a frame's first beat it takes
+       the read port while the filter reads the tap bank's copy of word 0, so frames cut by the
+       next first beat cannot keep a word unread. Outcomes are listed in the interface
+       specification.
+     - apb, cutreads
    * - R6
      - Error frames accepted on a 4-bit age alone. After a cut input frame or a core reset in
        mid-frame, an error frame numbered for the lost frame passed the age test and was paired

@@ -240,7 +240,11 @@ Collisions and ordering
    * - Tap read and write of one word on the same edge (filter, gradient or APB)
      - The read returns the written value.
    * - APB tap read under continuous traffic
-     - Served by the filter's next read of the word, within 64 cycles.
+     - Served by the filter's next read of the word, or on the edge after the next first beat of
+       a frame, where the read takes the macro's read port and the filter reads the tap bank's
+       copy of word 0. With a beat of a frame on every edge, frames start at most 64 edges apart,
+       cut frames and frames off the grid included, so the read completes within the bound of
+       80 cycles.
    * - APB tap read with no traffic
      - Served by a read of the tap access unit in the next cycle in which the macro is idle.
    * - Error-store write of a slot at the edge of its visit

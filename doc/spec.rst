@@ -265,7 +265,15 @@ macro. The half of a gradient update of the same word whose old value was read b
 and that is not yet written is cancelled, the other half lands, and later updates start from the
 written value. A read is served by the next read
 of the word: by the filter, by the gradient unit, or by the tap access unit itself in a cycle in
-which neither reads that macro, so a read completes in bounded time in every traffic state.
+which neither reads that macro. While frames follow each other with no idle edge, the filter reads
+every macro on every edge but only the words of the slots that the frames reach, which for cut
+frames leaves some words unread. The edge after a frame's first beat is the one edge on which the
+filter can read only word 0, and the tap bank keeps a copy of word 0 of each macro, taken from
+every read of it and every write to it. On that edge a waiting read takes its macro's read port,
+and the filter and the gradient unit read the copy, so the taps they use are the same. The
+gradient unit keeps the port if it reads another word on that edge, and a preset keeps every word.
+Frames start at most 64 edges apart unless the traffic leaves idle edges, so a read completes in
+bounded time in every traffic state.
 When a read and a write of one tap word fall on the same edge, the read returns the written
 value.
 

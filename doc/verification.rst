@@ -166,7 +166,7 @@ kept in ``tests/cases/README.rst``.
      - accesses made over APB after traffic, with expected values
    * - ``during.hex``
      - 48 bits, 12 hex digits
-     - tap accesses started while the stimulus runs, in the case ``apb`` only
+     - tap accesses started while the stimulus runs, in the cases ``apb`` and ``cutreads``
    * - ``figures.txt``
      - text
      - figures of the case from the model, one name and value per line
@@ -397,6 +397,16 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        the read or after it, and is checked the same way. In the testbench it lands at 1640,
        the second edge of the update's cancel window, where the first write lands on the
        first.
+   * - ``cutreads``
+     - Adaptation off, a preset, and input frames cut by the next first beat with no idle edge
+       between them: 45 frames of 20 beats, which reach slots 0 to 9, then 15 frames of 62 beats,
+       which reach slots 0 to 30. Five tap reads during traffic name slots that no frame reaches
+       (slot 27 of term 0 and slot 12 of term 3 under the short frames, slot 31 of terms 0, 1 and
+       2 under both), in four partitions and both halves, and each must complete within the
+       interface's bound with the value written before the traffic. The filter reads every tap
+       macro on every edge of this traffic, so each read is served on the edge after a frame's
+       first beat, where it takes the read port and the filter reads the tap bank's copy of
+       word 0.
 
 .. list-table:: Figures of the cases
    :header-rows: 1
@@ -468,6 +478,13 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 2030
      - 11 to 75
      - 753
+     - 0
+     - 0
+     - 0
+   * - ``cutreads``
+     - 1940
+     - none
+     - 0
      - 0
      - 0
      - 0

@@ -842,7 +842,11 @@ def cutreads():
     # name slots that no frame reaches, in term 0 and term 3 and both halves.
     first_reads = [tap_index(0, 0, 27, 0, 0), tap_index(5, 3, 12, 1, 1), tap_index(7, 1, 31, 1, 0)]
     second_reads = [tap_index(0, 0, 31, 0, 0), tap_index(3, 2, 31, 1, 1)]
-    for index in first_reads + second_reads:
+    # word 0 of every term in the partitions read, which the filter takes from the tap
+    # bank's copy on the edges that the reads steal
+    word_zero = [tap_index(partition, term, 0, 0, output) for partition in (0, 3, 5, 7)
+                 for term in range(4) for output in range(2)]
+    for index in first_reads + second_reads + word_zero:
         case.tap_write(index, (case.rng.randint(-3000, 3000), case.rng.randint(-3000, 3000)))
     start = 0
     for _ in range(45):
@@ -854,7 +858,7 @@ def cutreads():
         case.during_read(100 + 260 * number, index)
     for number, index in enumerate(second_reads):
         case.during_read(second + 100 + 300 * number, index)
-    case.check_taps(first_reads + second_reads + case.random_taps())
+    case.check_taps(first_reads + second_reads + word_zero + case.random_taps())
     case.check_registers()
     return case
 

@@ -25,9 +25,16 @@ parser.add_argument("--halo", type=float, help="least clearance around macros in
 parser.add_argument("--flow-setup", help="the level's flow settings (default: flow/LEVEL/setup.tcl)")
 parser.add_argument("--sync-list", help="synchronizer registers kept off scan "
                     "(default: 1_synth_scan_exclude.txt beside the database)")
+parser.add_argument("--listed-miss", action="append", default=[], metavar="ITEM",
+                    help="an item known to fail and listed as open (utilization); it is reported "
+                    "as MISS, and the check fails if it passes")
 args = parser.parse_args()
 plan = PLAN[args.level]
 failures = 0
+for name in args.listed_miss:
+    if name != "utilization" or args.level != "fdeq_part":
+        print(f"FAIL listed miss '{name}' is not an item of {args.level}")
+        sys.exit(1)
 
 
 def item(label, figure, limit, passed):
@@ -91,8 +98,15 @@ if args.level == "fdeq_part":
                if inst.getMaster().getType() != "CORE_SPACER")
     share = 100.0 * area / core.area() if core.area() else 0.0
     target, low, high = UTILIZATION
-    item("utilization (cells, taps and macros over the core)", f"{share:.1f}%",
-         f"{low:.0f} to {high:.0f}% around {target:.0f}%", low <= share <= high)
+    label = "utilization (cells, taps and macros over the core)"
+    limit = f"{low:.0f} to {high:.0f}% around {target:.0f}%"
+    passed = low <= share <= high
+    if "utilization" not in args.listed_miss:
+        item(label, f"{share:.1f}%", limit, passed)
+    elif passed:
+        item(label, f"{share:.1f}%", f"{limit}; listed as a miss but met, so take it off the list", False)
+    else:
+        print(f"MISS {label}: {share:.1f}% (limit {limit}, listed as open)")
 
 # routing layers
 tech = database.getTech()

@@ -5,8 +5,9 @@ load_netlist
 read_constraints $sdc_func
 
 # core size
-# The core is square and holds the synthesized cells and the six register
-# files at the target utilization, on whole rows and sites.
+# The outline was frozen at the RTL freeze, when the core held the
+# synthesized cells and the six register files at 54% utilization on whole
+# rows and sites. Later RTL keeps it, so the utilization below is reported.
 set utilization 0.54
 set cell_area 0
 set macro_area 0
@@ -19,9 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {ceil($side / (8 * $kit_site_width)) * 8 * $kit_site_width}]
-set core_height [expr {ceil($side / (2 * $kit_row_height)) * 2 * $kit_row_height}]
+set core_width 95.904
+set core_height 96.120
 set margin [expr {4 * $kit_row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

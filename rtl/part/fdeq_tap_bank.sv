@@ -48,7 +48,9 @@ module fdeq_tap_bank (
   logic [3:0][63:0] tap_next;
   logic [3:0][63:0] written;
   logic [3:0]       mirror_read;
-  logic [3:0]       mirror_write;
+  logic [3:0][1:0]  mirror_half;
+  logic [3:0][63:0] mirror_mask;
+  logic [3:0]       mirror_clk;
   logic [3:0]       stolen;
   logic [3:0][63:0] mirror;
   logic [3:0][63:0] mirror_kept;
@@ -124,14 +126,14 @@ module fdeq_tap_bank (
       read_done    <= '0;
       forward      <= '0;
       mirror_read  <= '0;
-      mirror_write <= '0;
+      mirror_half  <= '0;
       stolen       <= '0;
     end else begin
       read_done <= read_enable;
       forward   <= collision;
       for (int macro = 0; macro < 4; macro++) begin
         mirror_read[macro]  <= read_enable[macro] & (read_word[macro] == 6'd0);
-        mirror_write[macro] <= write_enable[macro] & (write_word[macro] == 6'd0);
+        mirror_half[macro]  <= write_enable[macro] && write_word[macro] == 6'd0 ? write_half[macro] : 2'b00;
         stolen[macro]       <= access_steal[macro] & (filter_read | update_read[macro]);
       end
     end
@@ -182,24 +184,26 @@ module fdeq_tap_bank (
       end
     end
 
-    assign mirror_kept[macro] = mirror_write[macro] ?
-                                (written[macro] & forward_mask[macro]) | (mirror[macro] & ~forward_mask[macro]) :
-                                mirror[macro];
+    assign mirror_mask[macro] = {{32{mirror_half[macro][1]}}, {32{mirror_half[macro][0]}}};
+    assign mirror_kept[macro] = (written[macro] & mirror_mask[macro]) | (mirror[macro] & ~mirror_mask[macro]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         mirror_valid[macro] <= 1'b0;
-      end else if (mirror_read[macro] || (mirror_write[macro] && &forward_half[macro])) begin
+      end else if (mirror_read[macro] || &mirror_half[macro]) begin
         mirror_valid[macro] <= 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (mirror_read[macro]) begin
-        mirror[macro] <= read_value[macro];
-      end else if (mirror_write[macro]) begin
-        mirror[macro] <= mirror_kept[macro];
-      end
+    fdeq_clock_gate u_mirror_gate (
+      .clk         (clk),
+      .enable      (mirror_read[macro] | (|mirror_half[macro])),
+      .test_enable (scan_en),
+      .gated_clk   (mirror_clk[macro])
+    );
+
+    always_ff @(posedge mirror_clk[macro]) begin
+      mirror[macro] <= mirror_read[macro] ? read_value[macro] : mirror_kept[macro];
     end
 
     // the filter and the gradient unit read the copy on an edge that a tap read stole

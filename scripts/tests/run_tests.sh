@@ -69,6 +69,9 @@ expect 1 "ends before scan_out" $floorplan $part fdeq_part $work/part_chain_brea
 expect 1 "FAIL chain 1: not stitched" $floorplan $part fdeq_part $work/part_unstitched.odb
 expect 0 "PASS chain 1: not stitched (limit stitched, waived at this stage)" $floorplan $part fdeq_part $work/part_unstitched.odb --no-chains
 expect 1 "FAIL utilization" $floorplan $part fdeq_part $work/part_utilization.odb
+expect 0 "MISS utilization (cells, taps and macros over the core): " $floorplan $part fdeq_part $work/part_utilization.odb --listed-miss utilization
+expect 1 "listed as a miss but met, so take it off the list" $floorplan $part fdeq_part $work/fdeq_part.odb --listed-miss utilization
+expect 1 "FAIL listed miss 'layers' is not an item of fdeq_part" $floorplan $part fdeq_part $work/fdeq_part.odb --listed-miss layers
 expect 1 "FAIL top signal routing layer (database): M7" $floorplan $part fdeq_part $work/part_layer.odb
 expect 1 "FAIL top signal routing layer (build/checks/tests/part_bad_setup.tcl): M5" $floorplan fdeq_part $work/fdeq_part.odb --flow-setup $work/part_bad_setup.tcl --sync-list $work/part_syncs.txt
 expect 1 "FAIL synchronizer list: build/checks/tests/absent.txt missing" $floorplan fdeq_part $work/fdeq_part.odb --flow-setup $work/part_setup.tcl --sync-list $work/absent.txt

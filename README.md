@@ -62,21 +62,28 @@ through all 19 chains, the four-state reset simulation, flat timing across the h
 modes at SS and FF, the floorplan check, and the cell report with its banned-cell and change
 counts. On the ECO netlists the scan shift passes through every chain and flat timing gives setup
 +6.0 ps at SS and hold +12.5 ps at FF (runs/eco_checks_1.rst); `make signoff-checks` now runs
-both. The RTL is frozen at commit 971e2ea.
+both. Those databases were built from the RTL of commit 971e2ea.
 
-The block is not released yet. The release run, release-1 (runs/release_1.rst), is `make signoff
-THREADS=12` of commit fb64579 in a fresh clone with an empty build folder, with the recorded and
-release-bar sign-off runs of all four configurations, the project's checks and both sets of views
-inside the target. It started at 00:33 UTC on 27 December 2026 and had not finished when this
-commit was made. By then the flow had rebuilt both levels' final databases and the partition's ECO
-database byte for byte as power-1 signed them off, the partition and its ECO were SIGNOFF PASS in
-their recorded runs and with the release bars, and the views of the final set had passed their
-read-back. Until it ends and is recorded, the figures above stay those of power-1, and release 1.0
-is not named.
+The RTL has changed since then, and its layout is not signed off yet. Commit ce86110 mends tap
+reads under frames cut by the next first beat: with a beat on every edge the filter read every tap
+macro on every edge, so a read of a word at a slot that no frame reached never got the read port
+and held `pready` low. The tap bank now keeps a copy of word 0 of each macro, and a waiting read
+takes its macro's read port on the edge after a frame's first beat while the filter and the
+gradient unit read the copy (specification, Tap access). The change is in the partition, so both
+levels, both ECOs and all four sign-off runs must be made again. The testbench's case `cutreads`
+fails on the RTL before the mend and passes on it.
+
+The block is not released yet. release-1 (runs/release_1.rst), `make signoff THREADS=12` of
+commit fb64579 on the RTL of 971e2ea, was stopped before its top-level release-bar runs had
+finished. The release run of the mended RTL, release-2, is `make signoff THREADS=12` of commit
+6d6e58e in a fresh clone with an empty build folder, started at 15:53 UTC on 27 December 2026; it
+had not finished when this commit was made. Until it ends and is recorded, the figures above stay
+those of power-1 on the RTL before the mend, and release 1.0 is not named.
 
 ## Open items
 
-- The release run release-1 is to be finished and recorded, and release 1.0 named from it.
+- The mended RTL (ce86110) is to be laid out and signed off at both levels and both ECOs by the
+  release run release-2, which is to be recorded, and release 1.0 named from it.
 - Hold buffers at the top (8,187 of its 29,973 cells) come mostly from timing derate on the
   unshared clock branches of neighbouring registers and from the input-port paths
   (runs/cell_growth_1.rst). At the clock stage alone, shared delay ahead of neighbouring taps and
