@@ -75,6 +75,7 @@
    "+test=extremes",
    "+test=apb",
    "+test=cutreads",
+   "+test=gridreads",
    "+test=resets"
   ],
   "timescale": "1ns/1ps"

@@ -63,7 +63,7 @@ first beat of an input frame and E the edge that samples the first beat of an er
        the read port while the filter reads the tap bank's copy of word 0, so frames cut by the
        next first beat cannot keep a word unread. Outcomes are listed in the interface
        specification.
-     - apb, cutreads
+     - apb, cutreads, gridreads
    * - R6
      - Error frames accepted on a 4-bit age alone. After a cut input frame or a core reset in
        mid-frame, an error frame numbered for the lost frame passed the age test and was paired

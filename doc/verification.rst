@@ -166,7 +166,8 @@ kept in ``tests/cases/README.rst``.
      - accesses made over APB after traffic, with expected values
    * - ``during.hex``
      - 48 bits, 12 hex digits
-     - tap accesses started while the stimulus runs, in the cases ``apb`` and ``cutreads``
+     - tap accesses started while the stimulus runs, in the cases ``apb``, ``cutreads`` and
+       ``gridreads``
    * - ``figures.txt``
      - text
      - figures of the case from the model, one name and value per line
@@ -407,6 +408,13 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        macro on every edge of this traffic, so each read is served on the edge after a frame's
        first beat, where it takes the read port and the filter reads the tap bank's copy of
        word 0.
+   * - ``gridreads``
+     - Frames on the grid with adaptation on, and error frames of two beats, each cut by the
+       next, so that word 0 of every macro is updated once a frame and every other tap stays
+       put. Six tap reads of slot 1 in six partitions, all four terms and both halves, start
+       after the filter has read their word in that frame, so each steals the edge after the
+       next first beat. The filter's outputs of slot 0 in that frame then depend on the copy of
+       word 0 having taken the update since its last read.
 
 .. list-table:: Figures of the cases
    :header-rows: 1
@@ -485,6 +493,13 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 1940
      - none
      - 0
+     - 0
+     - 0
+     - 0
+   * - ``gridreads``
+     - 2030
+     - 66
+     - 26
      - 0
      - 0
      - 0

@@ -863,7 +863,28 @@ def cutreads():
     return case
 
 
-CASES = (workload, gaps, stop, late, phase, exponent, cut, extremes, apb, cutreads)
+def gridreads():
+    case = Case("gridreads", 1011)
+    workload_setup(case, tap_writes=16)
+
+    # Frames on the grid and error frames of slot 0 alone, each cut by the next, so that
+    # word 0 of every macro is updated once a frame while the other taps stay put. Each read
+    # starts after the filter has passed its word, so it steals the edge after the next first
+    # beat, and the filter then reads a copy of word 0 that took an update since its last read.
+    for frame in range(30):
+        case.input_frame(64 * frame, case.rng.randint(3, 5))
+    for frame in range(26):
+        case.error_frame(64 * frame + 3 * 64 + 5, frame, length=2)
+    reads = [tap_index(partition, term, 1, 0, output) for partition, term, output
+             in ((0, 0, 0), (2, 1, 1), (4, 2, 0), (6, 3, 1), (1, 0, 1), (7, 2, 0))]
+    for number, index in enumerate(reads):
+        case.during_read(64 * (5 + 4 * number) + 10, index)
+    case.check_taps(reads + case.random_taps())
+    case.check_registers()
+    return case
+
+
+CASES = (workload, gaps, stop, late, phase, exponent, cut, extremes, apb, cutreads, gridreads)
 
 
 def generate(folder):

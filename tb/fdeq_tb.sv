@@ -1799,7 +1799,8 @@ module fdeq_tb;
     line_count = 0;
     tracker_reset();
     case (test_name)
-      "workload", "gaps", "stop", "late", "phase", "exponent", "cut", "extremes", "apb", "cutreads":
+      "workload", "gaps", "stop", "late", "phase", "exponent", "cut", "extremes", "apb", "cutreads",
+      "gridreads":
         run_case(test_name);
       "resets": run_resets();
       default: fail($sformatf("unknown test '%s'", test_name));
