@@ -64,26 +64,38 @@ counts. On the ECO netlists the scan shift passes through every chain and flat t
 +6.0 ps at SS and hold +12.5 ps at FF (runs/eco_checks_1.rst); `make signoff-checks` now runs
 both. Those databases were built from the RTL of commit 971e2ea.
 
-The RTL has changed since then, and its layout is not signed off yet. Commit ce86110 mends tap
-reads under frames cut by the next first beat: with a beat on every edge the filter read every tap
-macro on every edge, so a read of a word at a slot that no frame reached never got the read port
-and held `pready` low. The tap bank now keeps a copy of word 0 of each macro, and a waiting read
-takes its macro's read port on the edge after a frame's first beat while the filter and the
-gradient unit read the copy (specification, Tap access). The change is in the partition, so both
-levels, both ECOs and all four sign-off runs must be made again. The testbench's case `cutreads`
-fails on the RTL before the mend and passes on it.
+The RTL has changed since then, and its layout is not signed off yet. Commits ce86110 and
+ef05abc mend tap reads under frames cut by the next first beat: with a beat on every edge the
+filter read every tap macro on every edge, so a read of a word at a slot that no frame reached
+never got the read port and held `pready` low. The tap bank now keeps a copy of word 0 of each
+macro, and a waiting read takes its macro's read port on the edge after a frame's first beat while
+the filter and the gradient unit read the copy (specification, Tap access). The testbench's case
+`cutreads` fails on the RTL before the mend and passes on it, and `gridreads` fails when the
+copy does not take the updates of word 0. The copy adds 209 um2 to the partition's synthesized
+4,910 um2. The partition keeps its frozen outline, so its utilization rises from 53.6% to 55.9%
+at floorplan and from 56.6% to 59.0% at placement (release-2's reports), above the floorplan
+check's band of 50 to 58% around the 54% target. The change is in the partition, so both levels,
+both ECOs and all four sign-off runs must be made again.
 
 The block is not released yet. release-1 (runs/release_1.rst), `make signoff THREADS=12` of
 commit fb64579 on the RTL of 971e2ea, was stopped before its top-level release-bar runs had
 finished. The release run of the mended RTL, release-2, is `make signoff THREADS=12` of commit
-6d6e58e in a fresh clone with an empty build folder, started at 15:53 UTC on 27 December 2026; it
-had not finished when this commit was made. Until it ends and is recorded, the figures above stay
-those of power-1 on the RTL before the mend, and release 1.0 is not named.
+ef05abc in a fresh clone with an empty build folder, started at 16:06 UTC on 27 December 2026; it
+had not finished when this commit was made. The case `gridreads` came after it started
+(cba02ba, with no change to the RTL, constraints or flow), so release-2's sign-off runs judge the
+testbench without it. Until release-2 ends and is recorded, the figures above stay those of
+power-1 on the RTL before the mend, and release 1.0 is not named.
 
 ## Open items
 
-- The mended RTL (ce86110) is to be laid out and signed off at both levels and both ECOs by the
-  release run release-2, which is to be recorded, and release 1.0 named from it.
+- The mended RTL is to be laid out and signed off at both levels and both ECOs by the release
+  run release-2, which is to be recorded, and release 1.0 named from it.
+- The partition's utilization misses its 54% target: the copy of word 0 fills the frozen core to
+  55.9% at floorplan and 59.0% at placement. The frozen outline (9,640 um2 at most) leaves no
+  room to restore it, and the copy cannot be smaller without losing the read bound after a
+  preset, a tap write or an update of word 0. `make ci` and `make signoff-checks` run the
+  floorplan check with the item listed as a miss (`--listed-miss utilization`), so it is reported
+  as MISS and fails the check once it is met again.
 - Hold buffers at the top (8,187 of its 29,973 cells) come mostly from timing derate on the
   unshared clock branches of neighbouring registers and from the input-port paths
   (runs/cell_growth_1.rst). At the clock stage alone, shared delay ahead of neighbouring taps and
