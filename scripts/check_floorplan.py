@@ -378,7 +378,8 @@ if not any(problem == "not stitched" for _, problem in chains):
     for name in loose[:5]:
         print(f"  {name}")
 
-print(f"{'FAIL' if failures else 'PASS'} check_floorplan {args.level}: {failures} failed", flush=True)
+missed = f", {len(args.listed_miss)} listed miss" if args.listed_miss and not failures else ""
+print(f"{'FAIL' if failures else 'PASS'} check_floorplan {args.level}: {failures} failed{missed}", flush=True)
 
 # skip the interpreter's teardown, where swig reports every pin box it could not free
 os._exit(1 if failures else 0)

@@ -69,7 +69,7 @@ expect 1 "ends before scan_out" $floorplan $part fdeq_part $work/part_chain_brea
 expect 1 "FAIL chain 1: not stitched" $floorplan $part fdeq_part $work/part_unstitched.odb
 expect 0 "PASS chain 1: not stitched (limit stitched, waived at this stage)" $floorplan $part fdeq_part $work/part_unstitched.odb --no-chains
 expect 1 "FAIL utilization" $floorplan $part fdeq_part $work/part_utilization.odb
-expect 0 "MISS utilization (cells, taps and macros over the core): " $floorplan $part fdeq_part $work/part_utilization.odb --listed-miss utilization
+expect 0 "PASS check_floorplan fdeq_part: 0 failed, 1 listed miss" $floorplan $part fdeq_part $work/part_utilization.odb --no-chains --listed-miss utilization
 expect 1 "listed as a miss but met, so take it off the list" $floorplan $part fdeq_part $work/fdeq_part.odb --listed-miss utilization
 expect 1 "FAIL listed miss 'layers' is not an item of fdeq_part" $floorplan $part fdeq_part $work/fdeq_part.odb --listed-miss layers
 expect 1 "FAIL top signal routing layer (database): M7" $floorplan $part fdeq_part $work/part_layer.odb
