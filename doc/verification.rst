@@ -411,10 +411,11 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
    * - ``gridreads``
      - Frames on the grid with adaptation on, and error frames of two beats, each cut by the
        next, so that word 0 of every macro is updated once a frame and every other tap stays
-       put. Six tap reads of slot 1 in six partitions, all four terms and both halves, start
-       after the filter has read their word in that frame, so each steals the edge after the
-       next first beat. The filter's outputs of slot 0 in that frame then depend on the copy of
-       word 0 having taken the update since its last read.
+       put. Six tap reads of slot 1 in six partitions, all four terms and both halves, each
+       start in a frame in which the model changes word 0 of the read's term after the filter
+       has read it, and after the filter has read the read's own word, so each steals the edge
+       after the next first beat. The filter's outputs of slot 0 in the next frame then depend
+       on the copy of word 0 having taken that update.
 
 .. list-table:: Figures of the cases
    :header-rows: 1
@@ -497,9 +498,9 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 0
      - 0
    * - ``gridreads``
-     - 2030
+     - 2670
      - 66
-     - 26
+     - 36
      - 0
      - 0
      - 0

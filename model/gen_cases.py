@@ -871,14 +871,31 @@ def gridreads():
     # word 0 of every macro is updated once a frame while the other taps stay put. Each read
     # starts after the filter has passed its word, so it steals the edge after the next first
     # beat, and the filter then reads a copy of word 0 that took an update since its last read.
-    for frame in range(30):
+    for frame in range(40):
         case.input_frame(64 * frame, case.rng.randint(3, 5))
-    for frame in range(26):
+    for frame in range(36):
         case.error_frame(64 * frame + 3 * 64 + 5, frame, length=2)
-    reads = [tap_index(partition, term, 1, 0, output) for partition, term, output
-             in ((0, 0, 0), (2, 1, 1), (4, 2, 0), (6, 3, 1), (1, 0, 1), (7, 2, 0))]
-    for number, index in enumerate(reads):
-        case.during_read(64 * (5 + 4 * number) + 10, index)
+
+    # Each read goes into the first frame, four or more after the last read's, in which the
+    # model changes word 0 of the read's term between the filter's read of it and the next
+    # frame start.
+    probe = setup_model(case)
+    advance(probe, case, len(case.lines))
+    reads = []
+    frame = 1
+    for partition, term, output in ((0, 0, 0), (2, 1, 1), (4, 2, 0), (6, 3, 1), (1, 0, 1), (7, 2, 0)):
+        word_zero = {tap_index(partition, term, 0, 0, half) for half in range(2)}
+        values = {}
+        changes = []
+        for edge, index, value in probe.tap_log:
+            if index in word_zero:
+                if 2 <= edge % 64 <= 40 and values.get(index) not in (None, value):
+                    changes.append(edge // 64)
+                values[index] = value
+        frame = next(start for start in changes if start >= frame + 4)
+        index = tap_index(partition, term, 1, 0, output)
+        case.during_read(64 * frame + 10, index)
+        reads.append(index)
     case.check_taps(reads + case.random_taps())
     case.check_registers()
     return case
