@@ -14,6 +14,11 @@ LEVELS := fdeq_part
 fdeq_part_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 fdeq_part_SDC = constraints/fdeq_part_func.sdc constraints/fdeq_part_shift.sdc
 
+# a closing stage of flavour swaps between the route and final stages
+fdeq_part_close_SOURCE = 5_route.odb
+fdeq_part_final_SOURCE = 5_2_close.odb
+fdeq_part_close_INPUTS = flow/lib/eco.tcl flow/lib/swap.tcl
+
 -include flow/fdeq.mk
 -include flow/views.mk
 

@@ -1,6 +1,6 @@
 source flow/lib/openroad.tcl
 
-load_stage 5_route {slow fast}
+load_stage 5_2_close {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
