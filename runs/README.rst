@@ -385,3 +385,16 @@ overflow, DRC the detailed router's count.
      -
      - 4,088 (stage)
      - clock_share_1.rst
+   * - release-2
+     - fdeq_part
+     - ``make signoff`` of ef05abc (tap bank's copy of word 0, frozen core), stopped after the
+       partition's final stage: setup missed on gradient and filter paths; trials of the route's
+       repair options and of placement density; a closing stage of flavour swaps on its
+       ``5_route.odb`` reached +5.7 ps
+     - -3.5 (+5.7 closed)
+     - -22.1 (0 closed)
+     - 10.6
+     - 0
+     - 0
+     - 4,376
+     - release_2.rst

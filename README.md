@@ -79,17 +79,18 @@ both ECOs and all four sign-off runs must be made again.
 
 The block is not released yet. release-1 (runs/release_1.rst), `make signoff THREADS=12` of
 commit fb64579 on the RTL of 971e2ea, was stopped before its top-level release-bar runs had
-finished. The release run of the mended RTL, release-2, is `make signoff THREADS=12` of commit
-ef05abc in a fresh clone with an empty build folder, started at 16:06 UTC on 27 December 2026; it
-had not finished when this commit was made. The case `gridreads` came after it started
-(cba02ba, with no change to the RTL, constraints or flow), so release-2's sign-off runs judge the
-testbench without it. Until release-2 ends and is recorded, the figures above stay those of
-power-1 on the RTL before the mend, and release 1.0 is not named.
+finished. release-2 (runs/release_2.rst), the same target for the mended RTL at ef05abc, was
+stopped after the partition's final stage missed setup by 3.5 ps at SS, and commit 6973264 adds
+a closing stage of flavour swaps to the partition's flow, which took release-2's routed partition
+to +5.7 ps. The release run release-3 is `make signoff THREADS=12` of commit 6973264 in a fresh
+clone with an empty build folder, started at 16:47 UTC on 27 December 2026; it had not finished
+when this commit was made. Until it ends and is recorded, the figures above stay those of power-1
+on the RTL before the mend, and release 1.0 is not named.
 
 ## Open items
 
 - The mended RTL is to be laid out and signed off at both levels and both ECOs by the release
-  run release-2, which is to be recorded, and release 1.0 named from it.
+  run release-3, which is to be recorded, and release 1.0 named from it.
 - The partition's utilization misses its 54% target: the copy of word 0 fills the frozen core to
   55.9% at floorplan and 59.0% at placement. The frozen outline (9,640 um2 at most) leaves no
   room to restore it, and the copy cannot be smaller without losing the read bound after a
