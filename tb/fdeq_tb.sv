@@ -903,10 +903,10 @@ module fdeq_tb;
     traffic_done = 1'b1;
   endtask
 
-  task automatic drive_frames(int frames);
+  task automatic drive_frames(int frames, int length = 64);
     @(negedge clk);
     for (int frame = 0; frame < frames; frame++)
-      for (int beat = 0; beat < 64; beat++) begin
+      for (int beat = 0; beat < length; beat++) begin
         in_valid = 1'b1;
         in_first = beat == 0;
         in_exponent = beat == 0 ? 4'($urandom_range(0, 15)) : 4'd0;
@@ -1398,6 +1398,7 @@ module fdeq_tb;
     int kept_checked;
     bit cleared_checked;
     longint preset_next;
+    int cut_before;
 
     load_case("workload");
     watchdog_ns = 600000.0;
@@ -1589,6 +1590,30 @@ module fdeq_tb;
     repeat (4) @(negedge pclk);
     compare_counters();
     apb_write(CTRL, 32'h0000_0050);
+
+    // Frames of 20 beats back to back, with no preset since the core reset, which emptied the
+    // tap bank's copy of word 0. The first frame's read of word 0 must fill it, so that a read
+    // of slot 27, which no frame reaches, steals an edge within the bound.
+    identity_taps = 1'b1;
+    cut_before = count_cut;
+    fork
+      drive_frames(30, 20);
+      begin
+        repeat (40) @(negedge clk);
+        tap_read(12'h06c, value);
+        check_value("tap 0x06c read under frames of 20 beats after rst_n", 32'h0000_4000, value);
+        require(apb_cycles <= longint'(tap_bound()),
+                $sformatf("tap 0x06c read under frames of 20 beats after rst_n took %0d cycles, bound %0d",
+                          apb_cycles, tap_bound()));
+        $display("bench: tap 0x06c read under frames of 20 beats after rst_n in %0d cycles of clk", apb_cycles);
+      end
+    join
+    repeat (20) @(negedge clk);
+    identity_taps = 1'b0;
+    require(pair_edge.size() == 0, $sformatf("%0d bin pairs never left", pair_edge.size()));
+    require(count_cut - cut_before == 30,
+            $sformatf("bench expected 30 cut frames of 20 beats, counted %0d", count_cut - cut_before));
+    compare_counters();
 
     // identity frames at every shift, enough for FRAME_COUNT to carry out of its low byte
     apb_write(REF_EXP, 32'd7);
