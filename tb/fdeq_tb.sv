@@ -1592,27 +1592,32 @@ module fdeq_tb;
     apb_write(CTRL, 32'h0000_0050);
 
     // Frames of 20 beats back to back, with no preset since the core reset, which emptied the
-    // tap bank's copy of word 0. The first frame's read of word 0 must fill it, so that a read
-    // of slot 27, which no frame reaches, steals an edge within the bound.
+    // tap bank's copies of word 0. The first frame's read of word 0 must fill them, so that a
+    // read of a slot that no frame reaches steals an edge within the bound, in every term.
     identity_taps = 1'b1;
     cut_before = count_cut;
     fork
-      drive_frames(30, 20);
-      begin
-        repeat (40) @(negedge clk);
-        tap_read(12'h06c, value);
-        check_value("tap 0x06c read under frames of 20 beats after rst_n", 32'h0000_4000, value);
+      drive_frames(40, 20);
+      for (int term = 0; term < 4; term++) begin
+        logic [11:0] index;
+        index = {3'd0, 2'(term), 5'(27 + term), 1'b0, term == 1};
+        if (term == 0)
+          repeat (40) @(negedge clk);
+        tap_read(index, value);
+        check_value($sformatf("tap 0x%03h read under frames of 20 beats after rst_n", index),
+                    term < 2 ? 32'h0000_4000 : 32'd0, value);
         require(apb_cycles <= longint'(tap_bound()),
-                $sformatf("tap 0x06c read under frames of 20 beats after rst_n took %0d cycles, bound %0d",
-                          apb_cycles, tap_bound()));
-        $display("bench: tap 0x06c read under frames of 20 beats after rst_n in %0d cycles of clk", apb_cycles);
+                $sformatf("tap 0x%03h read under frames of 20 beats after rst_n took %0d cycles, bound %0d",
+                          index, apb_cycles, tap_bound()));
+        $display("bench: tap 0x%03h read under frames of 20 beats after rst_n in %0d cycles of clk", index,
+                 apb_cycles);
       end
     join
     repeat (20) @(negedge clk);
     identity_taps = 1'b0;
     require(pair_edge.size() == 0, $sformatf("%0d bin pairs never left", pair_edge.size()));
-    require(count_cut - cut_before == 30,
-            $sformatf("bench expected 30 cut frames of 20 beats, counted %0d", count_cut - cut_before));
+    require(count_cut - cut_before == 40,
+            $sformatf("bench expected 40 cut frames of 20 beats, counted %0d", count_cut - cut_before));
     compare_counters();
 
     // identity frames at every shift, enough for FRAME_COUNT to carry out of its low byte
