@@ -544,7 +544,8 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
 logic at each level, and counts a mutant as caught when a testbench run fails or hangs. The bars
 are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
 top's testbench, so they are caught only through the top's ports. Each figure below was given by
-the command beside it, on the frozen RTL with the testbench and cases described here.
+the command beside it, on the RTL with the tap bank's copy of word 0 and with the testbench and
+cases described here.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +555,13 @@ the command beside it, on the frozen RTL with the testbench and cases described 
      - all
      - control
    * - ``fdeq``
-     - ``signoff run -j 4 signoff/fdeq.toml --only mutants --out build/exp/mutants/fdeq``
-     - 28 of 30
-     - 18 of 20
-   * - ``fdeq_part``
-     - ``signoff run -j 4 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
-     - 27 of 30
+     - ``signoff run -j 3 signoff/fdeq.toml --only mutants --out build/exp/mutants/fdeq``
+     - 29 of 30, 1 more proved equivalent
      - 17 of 20
+   * - ``fdeq_part``
+     - ``signoff run -j 3 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
+     - 26 of 30, 2 more proved equivalent
+     - 17 of 20, 1 more proved equivalent
 
 Two checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat
 error frame is sent on every edge beside the APB reset trials, which leave the core counting,
@@ -568,7 +569,10 @@ until ``ERR_REJECTED`` stands at 0xff80. The counters are read there and again a
 the carry into the third byte. This catches top mutant 98, which lets the third byte of the count
 of rejected frames step on every edge while the second byte holds 0xff. The second tap write of
 the case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write
-landing on the second edge of the cancel window must cancel.
+landing on the second edge of the cancel window must cancel. The reads of slots 27 to 30 under
+frames of 20 beats after a core reset in the run ``resets`` catch partition mutant 6, which stops
+one term's copy of word 0 from loading on reads, so that after ``rst_n`` only a preset could
+fill it.
 
 The survivors are listed below by the number the check gives them. A mutant marked equivalent
 in the top changes only signals that no port of the top shows, although the partition's own
@@ -580,21 +584,28 @@ ports would show it.
    * - level and number
      - mutant
      - reason
-   * - ``fdeq`` 14
-     - enable of the clock gate of the error store's write port stuck at 1 (``u_part_2``)
-     - Equivalent. The register file writes only when its own write-enable pin is high, and that
-       pin carries the same enable, so a write clock on every edge writes nothing more.
    * - ``fdeq`` 20
      - bit 6 of ``shifted`` inverted in ``shifted > 21'sd511`` (``u_part_1``, filter limit)
      - Equivalent. A 21-bit value exceeds 511 exactly when its sign bit is clear and one of bits
        19 to 9 is set, so bit 6 cannot change the comparison.
+   * - ``fdeq`` 93
+     - bit 1 of the constant at pin A of the multiplexer that the command places on the line
+       ``forward_source[macro] <= FROM_UPDATE`` (``u_part_1``). Pin A is the else branch, the
+       tap access unit's code, so a tap write is recorded as the preset. A run with
+       ``FROM_UPDATE`` itself changed to 3 in ``u_part_1`` fails in ``cut`` and ``gridreads``.
+     - Survivor. A tap write never meets a read of its own word, so only the copy of word 0 takes
+       this source, and it then takes the identity instead of the written tap. That shows only
+       in the frame in which a tap read steals the edge after a tap write of word 0 and before
+       the filter reads word 0 again. The model does not know the edge at which a tap write
+       lands, so the testbench compares no output of a slot written during traffic after the
+       write starts, and the frame cannot be checked.
    * - ``fdeq`` 96
      - the filter's ``sum_valid`` stuck at 1 (``u_part_1``)
      - Equivalent in the top. It changes the partition's ``out_valid``, which the top leaves
        open, and lets the output register reload the held sum on every edge. That value is the
        one it holds, apart from the edges after a reset before the first result, and the top
        takes ``out_data`` only on the edges that follow a result.
-   * - ``fdeq`` 101
+   * - ``fdeq`` 102
      - ``frame_active`` of the input stage held at 1 after the first frame (``u_part_4``)
      - Survivor. The beat count then runs on between frames, and ``pair_next`` holds back a tap
        write of word 0 by one edge at every grid point. This changes the result only when the
@@ -608,6 +619,12 @@ ports would show it.
        visit of a pending slot of the buffer's previous frame, listed under Undefined
        situations, where how often that slot is counted is left open, so no case may check it.
    * - ``fdeq_part`` 19
+     - bit 4 of ``index`` stuck at 1 where ``seek_word`` takes the new request's word
+     - Equivalent. On the request's first edge the word then never reads as word 0, so a read of
+       word 0 can steal the edge after a frame's first beat. It reads word 0 there, which the
+       filter reads on that edge anyway, and the filter and the gradient unit take the copy of
+       word 0, which holds the same value as the read.
+   * - ``fdeq_part`` 20
      - ``beat_valid`` stuck at 1 in ``!beat_valid`` of ``active_next``
      - Equivalent in the top. A frame cut by ``in_valid`` falling stays active until its count
        reaches 63, and the top passes on no beat without a first beat once its own frame has
