@@ -237,6 +237,9 @@ Sizes and margins
 Partition area. The macros take 5 x 8.36 x 28.0 + 8.36 x 33.6 = 1,451 um². The estimate of 28,000
 cells at an average of 0.125 um² gives 3,500 um² after repair. At 54% utilization the partition
 needs (1,451 + 3,500) / 0.54 = 9,169 um², so its side is 96 um (9,216 um², 53.7%).
+The core was frozen at 95.904 x 96.120 um (9,218 um²), which the first synthesis filled to 53.6%.
+The tap bank's copy of word 0 added 209 um² of cells, so the same core is now filled to 55.9% at
+floorplan and 59.0% after placement, above the 54% target.
 
 Rows and channels. The lower row holds 56 + 5 x 96 + 4 x 10 = 576 um, and the east strip takes the
 remaining 40 um. The upper row holds 4 + 3 x 96 + 2 x 6 + 4 = 308 um. The heights add up to
