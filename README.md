@@ -121,8 +121,13 @@ on the RTL before the mend, and release 1.0 is not named.
 - The top ECO's routing keep-outs are taken out after routing, so the detailed router's own count
   (1 marker in eco-top-5) is judged with them and the sign-off's routing and DRC checks without
   them.
-- The partition's own ports are judged only through the top's testbench, so six mutants that
-  change only the partition's unused outputs survive as equivalent at the top.
+- The partition's own ports are judged only through the top's testbench, so mutants that change
+  only the partition's unused outputs survive as equivalent at the top.
+- Top mutant 93, which records a tap write as the preset in the tap bank's copy of word 0,
+  survives. It shows only in the frame in which a tap read steals the edge after a tap write of
+  word 0, and the testbench compares no output of a slot written during traffic after the write
+  starts, because the model does not know the edge at which the write lands
+  (doc/verification.rst, Mutation testing).
 
 ## Building and testing
 
