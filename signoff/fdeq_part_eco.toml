@@ -78,13 +78,13 @@ names = ["test_mode", "err_group[2]"]
 reason = "the ports keep the partition's interface the same in every build"
 
 # The ECO may move only the standard cells that it replaced or resized:
-# synthesis names them _N_, and repair names its buffers placeN and the
-# scan enable tree scan_en_bufferN. The macros, taps and clock tree
-# keep their places.
+# synthesis names them _N_, and repair names its buffers placeN, and
+# rebufferN where the route stage's timing repair inserts them. The
+# macros, taps and clock tree keep their places.
 [frozen]
 start = "$build/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["_*_", "place*"]
+except = ["_*_", "place*", "rebuffer*"]
 reason = "replaced and resized cells are legalized next to their old places"
 
 # at most 5% of the partition's cells changed, counted against the cells
