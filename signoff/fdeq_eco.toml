@@ -78,16 +78,17 @@ from = ["presetn"]
 to = ["u_apb_reset.stage_first_reg", "u_apb_reset.stage_last_reg"]
 reason = "asserted asynchronously, released through the APB reset synchronizer"
 
-# The ECO removes surplus hold buffers (hold*) and the repair buffers
-# that its own repair replaces (rebuffer*), replaces or resizes
-# synthesized cells (_N_) in place. The partitions, the clock tree and every
-# other cell keep their places. On top-route-7's top (eco-top-4) no long-wire
-# repeater (wire*) moved, so they are no longer excepted.
+# The ECO replaces or resizes synthesized cells (_N_) in place, and may
+# remove surplus hold buffers and the repair buffers that its own repair
+# replaces. The command refuses a name that matches no change, so the list
+# names only what moved in the run it judges: on release-3's top no hold or
+# repair buffer was removed or moved. The partitions, the clock tree and
+# every other cell keep their places.
 [frozen]
 start = "build/fdeq/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["_*_", "hold*", "rebuffer*"]
-reason = "surplus hold buffers are removed on paths that miss setup, and replaced cells keep their places"
+except = ["_*_"]
+reason = "replaced and resized cells keep their places"
 
 # at most 5% of the top's own cells changed, counted against the cells of
 # the start
