@@ -403,7 +403,7 @@ overflow, DRC the detailed router's count.
      - ``make signoff`` of 6973264 (the partition's closing stage): both levels and both ECOs,
        every stage once; sign-off runs of the partition, the partition ECO and the top ECO made
        again from the clone brought forward (testbench, frozen lists), recorded SIGNOFF PASS on
-       the partition, its ECO and the top; project checks pass, final views 42 of 43
+       all four configurations; project checks pass, final views 42 of 43
      - +5.7 (partition), +17.0 (top)
      - 0
      - 10.6 (partition), 10.0 (top)

@@ -115,26 +115,26 @@ folder under ``build/signoff`` and the commit of the clone:
    fdeq_eco        fdeq_eco (recorded)           38fdd99   SIGNOFF FAIL: frozen (names that match no change)
    fdeq_eco        fdeq_eco-2 (recorded)         bbe414a   stopped in its IR check (no partition ECO report)
    fdeq_part_eco   fdeq_part_eco (recorded)      bbe414a   SIGNOFF PASS: 29 passed
-   fdeq_eco        fdeq_eco-3 (recorded)         bbe414a   running at this record's commit (started 20:51)
-   fdeq_eco        fdeq_eco-3-release            bbe414a   not started at this record's commit
+   fdeq_eco        fdeq_eco-3 (recorded)         bbe414a   SIGNOFF PASS: 30 passed
+   fdeq_eco        fdeq_eco-3-release            bbe414a   running at this record's commit
 
 The sign-off command's own figures of the passing recorded runs:
 
 .. code-block:: text
 
-   figure                                  fdeq_part   fdeq       fdeq_part_eco
-   setup slack, func, SS                   +5.7 ps     +17.0 ps   +5.0 ps
-   hold slack, FF                          +10.6 ps    +10.0 ps   +10.0 ps
-   port registers from the mean, SS        16.9 ps     21.7 ps    17.3 ps
-   worst slew, SS to FF                    290.7 ps    287.8 ps   265.9 ps
-   clock slew, TT                          29.5 ps     39.5 ps    29.7 ps
-   static IR drop, VDD                     0.36%       1.09%      0.36%
-   static IR drop, VSS                     0.40%       1.40%      0.40%
-   power in the workload                   19.23 mW    162.61 mW  19.29 mW
-   placed cells                            33,821      29,978     34,098
-   mutants, all and control (percent)      86.7, 85.0  96.7, 85.0 86.7, 85.0
-   coverage, lines and branches            98.9, 98.6  98.8, 98.3 98.9, 98.6
-   changed by the ECO                                             2.12%
+   figure                                  fdeq_part   fdeq       fdeq_part_eco  fdeq_eco
+   setup slack, func, SS                   +5.7 ps     +17.0 ps   +5.0 ps        +9.2 ps
+   hold slack, FF                          +10.6 ps    +10.0 ps   +10.0 ps       +11.8 ps
+   port registers from the mean, SS        16.9 ps     21.7 ps    17.3 ps        17.8 ps
+   worst slew, SS to FF                    290.7 ps    287.8 ps   265.9 ps       317.3 ps
+   clock slew, TT                          29.5 ps     39.5 ps    29.7 ps        38.1 ps
+   static IR drop, VDD                     0.36%       1.09%      0.36%          1.10%
+   static IR drop, VSS                     0.40%       1.40%      0.40%          1.40%
+   power in the workload                   19.23 mW    162.61 mW  19.29 mW       163.25 mW
+   placed cells                            33,821      29,978     34,098         30,153
+   mutants, all and control (percent)      86.7, 85.0  96.7, 85.0 86.7, 85.0     96.7, 85.0
+   coverage, lines and branches            98.9, 98.6  98.8, 98.3 98.9, 98.6     98.8, 98.3
+   changed by the ECO                                             2.12%          0.75%
 
 Project checks and views
 ------------------------

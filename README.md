@@ -22,28 +22,28 @@ kit, `fdeq_part_eco` and `fdeq_eco` on the updated kit. Cell counts and shares c
 
 | target | limit | partition | top | partition ECO | top ECO |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | recorded run still running at this commit |
-| setup at SS 0.63 V 100 C, 5% OCV, 29 ps uncertainty | 0 at 950 ps | +5.7 ps | +17.0 ps | +5.0 ps |  |
-| hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 | +10.6 ps | +10.0 ps | +10.0 ps | +12.9 ps (flow) |
-| modes | functional and scan shift (200 MHz) | both met | both met | both met |  |
-| port budgets: input spectra, error spectra, output spectra, APB | 380, 475, 380 ps; 5 ns | 400 ps budgets in and out | met | 400 ps budgets |  |
-| port registers from the mean clock arrival | 47.5 ps | 16.9 ps | 21.7 ps | 17.3 ps |  |
-| worst slew (clock slew) | 320 ps (60 ps) | 290.7 ps (29.5 ps) | 287.8 ps (39.5 ps) | 265.9 ps (29.7 ps) |  |
-| static IR drop, VDD and VSS | 1.0% partition, 1.5% top | 0.36%, 0.40% | 1.09%, 1.40% | 0.36%, 0.40% |  |
-| power in the workload, register files at their specified power | | 19.23 mW | 162.61 mW (block) | 19.29 mW |  |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
+| setup at SS 0.63 V 100 C, 5% OCV, 29 ps uncertainty | 0 at 950 ps | +5.7 ps | +17.0 ps | +5.0 ps | +9.2 ps |
+| hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 | +10.6 ps | +10.0 ps | +10.0 ps | +11.8 ps |
+| modes | functional and scan shift (200 MHz) | both met | both met | both met | both met |
+| port budgets: input spectra, error spectra, output spectra, APB | 380, 475, 380 ps; 5 ns | 400 ps budgets in and out | met | 400 ps budgets | met |
+| port registers from the mean clock arrival | 47.5 ps | 16.9 ps | 21.7 ps | 17.3 ps | 17.8 ps |
+| worst slew (clock slew) | 320 ps (60 ps) | 290.7 ps (29.5 ps) | 287.8 ps (39.5 ps) | 265.9 ps (29.7 ps) | 317.3 ps (38.1 ps) |
+| static IR drop, VDD and VSS | 1.0% partition, 1.5% top | 0.36%, 0.40% | 1.09%, 1.40% | 0.36%, 0.40% | 1.10%, 1.40% |
+| power in the workload, register files at their specified power | | 19.23 mW | 162.61 mW (block) | 19.29 mW | 163.25 mW (block) |
 | placed cells (no fill or decap) | about 28,000, 14,000, 238,000 | 33,821 | 29,978; 300,546 in all | 34,098 | 30,153; 302,937 in all |
 | register files | 48 | 6 | 48 in all | 6 | 48 in all |
 | partition utilization | 54% | 55.9% at floorplan, 59.0% placed, 63.2% routed (missed) | | 63.5% | |
 | channels between partitions | 12 um | | 9.9 um lower row, 6.5 um upper row, 11.9 um between rows | | |
 | layers | partitions M1-M6, top M1-M7, M8-M9 power | no net above M6 | no signal net above M7 | no net above M6 | no signal net above M7 |
 | SLVT share of cells | 35% | 10.0% | 2.5% | 10.2% | 2.6% |
-| instances changed by the ECO | 5% | | | 2.12% | 0.56% (flow's count) |
+| instances changed by the ECO | 5% | | | 2.12% | 0.75% |
 | banned cells after the ECO | 0 | | | 0 | 0 |
 | bin-pair latency, last beat in to last beat out | 12 cycles | | 10 | | |
 | error value to its taps | 76 cycles | | 75 at most | | |
 | output frame spacing at full rate | 64 cycles | | 64 | | |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 17 of 20 | 26 of 30, 17 of 20 |  |
-| coverage, lines and branches | 90% | 98.9%, 98.6% | 98.8%, 98.3% | 98.9%, 98.6% |  |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 17 of 20 | 26 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| coverage, lines and branches | 90% | 98.9%, 98.6% | 98.8%, 98.3% | 98.9%, 98.6% | 98.8%, 98.3% |
 
 The partition's port budgets are its own (400 ps in and out, from the top's floorplan); the top
 is timed with the specification's. The register files' power and everything that rests on their
@@ -57,10 +57,10 @@ RTL before the mend) was not read from release-3's reports.
 The RTL with the tap bank's copy of word 0 (commits ce86110 and ef05abc) has been laid out at
 both levels and through both ECOs by release-3 (runs/release_3.rst), `make signoff THREADS=12` of
 commit 6973264 in a fresh clone with an empty build folder, started at 16:47 UTC on 27 December
-2026. The recorded sign-off runs of `fdeq_part`, `fdeq_part_eco` and `fdeq` are SIGNOFF PASS (28,
-29 and 29 checks), and so are their runs with the release bars (29, 30 and 30). The top ECO's
-recorded run was still running when this commit was made, so `fdeq_eco` is not signed off on the
-mended RTL yet, and its column above is empty but for the flow's own hold figure.
+2026. The recorded sign-off runs of all four configurations are SIGNOFF PASS on its databases
+(28, 29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`), and so are
+the runs with the release bars of the first three (29, 30 and 30). The release-bar run of
+`fdeq_eco` was still running when this commit was made.
 
 The mend: with a beat on every edge the filter read every tap macro on every edge, so a tap read
 of a word at a slot that no frame reached never got the read port and held `pready` low. The tap
@@ -93,8 +93,7 @@ in one piece on the mended RTL.
 
 ## Open items
 
-- `fdeq_eco` is not signed off on the mended RTL: release-3's recorded run of it (``fdeq_eco-3``,
-  from the clone at bbe414a) was still running at this commit.
+- The release-bar run of `fdeq_eco` on release-3's databases had not finished at this commit.
 - Release 1.0 needs one `make signoff THREADS=12` that passes in one piece, from a commit at or
   after bbe414a in a fresh clone with an empty build folder, recorded as a run.
 - The final set of hand-off views misses its read-back by 0.2 ps: the worst input port setup at
