@@ -37,7 +37,10 @@ both sets from copies of these databases and read them back (runs/views_1.rst).
        obstructions over the outline
    * - ``fdeq_slow.lib``, ``fdeq_typical.lib``, ``fdeq_fast.lib``
      - ``fdeq`` at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, with the port timing
-       against ``clk`` and ``pclk``
+       against ``clk`` and ``pclk``. Each input carries its net's load as a range
+       (``rise_capacitance_range``, ``fall_capacitance_range``): the cells' input pins have a
+       range, and the smaller end sets the early paths, such as the capturing clock of a setup
+       check, so a top that drives ``clk`` through a cell of its own sees both ends.
    * - ``fdeq.v``
      - the top's netlist, with the partitions as instances of ``fdeq_part``
    * - ``fdeq_part.v``

@@ -45,9 +45,11 @@ define view_timing
 	$(call view_session,$(1),timing_$(4),flow/views/timing.tcl,\
 	  VIEW_SOURCE=$(BUILD)/fdeq/$(2).odb VIEW_ABSTRACT=$(BUILD)/fdeq_part/$(3) VIEW_CORNER=$(4) \
 	  VIEW_MODEL_SDC=$(VIEWS)/work/$(1)/model_$(4).sdc VIEW_MODEL=$(VIEWS)/work/$(1)/fdeq_$(4)_nominal.lib \
-	  VIEW_CHECKS=$(VIEWS)/work/$(1)/checks_$(4).txt VIEW_OUTPUTS=$(VIEWS)/work/$(1)/outputs_$(4).txt $(5))
+	  VIEW_CHECKS=$(VIEWS)/work/$(1)/checks_$(4).txt VIEW_OUTPUTS=$(VIEWS)/work/$(1)/outputs_$(4).txt \
+	  VIEW_CAPACITANCES=$(VIEWS)/work/$(1)/capacitances_$(4).txt $(5))
 	$(call view_step,$(1),derate_$(4),python3 flow/views/derate_model.py --model $(VIEWS)/work/$(1)/fdeq_$(4)_nominal.lib \
-	  --checks $(VIEWS)/work/$(1)/checks_$(4).txt --database $(BUILD)/fdeq/$(2).odb --output $(VIEWS)/$(1)/fdeq_$(4).lib $(6))
+	  --checks $(VIEWS)/work/$(1)/checks_$(4).txt \
+	  --capacitances $(VIEWS)/work/$(1)/capacitances_$(4).txt --database $(BUILD)/fdeq/$(2).odb --output $(VIEWS)/$(1)/fdeq_$(4).lib $(6))
 endef
 
 # $(1) set, $(2) database of both levels, $(3) partition views, $(4) target that builds them

@@ -116,7 +116,7 @@ folder under ``build/signoff`` and the commit of the clone:
    fdeq_eco        fdeq_eco-2 (recorded)         bbe414a   stopped in its IR check (no partition ECO report)
    fdeq_part_eco   fdeq_part_eco (recorded)      bbe414a   SIGNOFF PASS: 29 passed
    fdeq_eco        fdeq_eco-3 (recorded)         bbe414a   SIGNOFF PASS: 30 passed
-   fdeq_eco        fdeq_eco-3-release            bbe414a   running at this record's commit
+   fdeq_eco        fdeq_eco-3-release            bbe414a   SIGNOFF PASS: 31 passed
 
 The sign-off command's own figures of the passing recorded runs:
 

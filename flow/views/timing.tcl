@@ -43,6 +43,23 @@ foreach port [all_inputs -no_clocks] {
 }
 close $handle
 
+# The load of each input, smallest and largest: the model writes the
+# largest alone, and the cells' pins have a range, whose smaller end the
+# early paths see (the capturing clock for setup, the data for hold).
+set handle [open $::env(VIEW_CAPACITANCES) w]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set report [sta::redirect_string_end]
+  if {[string first "\n $name input port" $report] < 0
+      || ![regexp -line {^ Total capacitance: ([0-9.]+)(?:-([0-9.]+))?$} $report -> low high]} {
+    utl::error FLW 71 "no load capacitance of input $name in: $report"
+  }
+  puts $handle [format "%s %.4f %.4f" $name $low [expr {$high eq "" ? $low : $high}]]
+}
+close $handle
+
 # The model's output delays come from the late paths. The early paths
 # are faster even without derates, because slews differ, so the offset of
 # each output is written for the view that times hold.

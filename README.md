@@ -59,8 +59,7 @@ both levels and through both ECOs by release-3 (runs/release_3.rst), `make signo
 commit 6973264 in a fresh clone with an empty build folder, started at 16:47 UTC on 27 December
 2026. The recorded sign-off runs of all four configurations are SIGNOFF PASS on its databases
 (28, 29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`), and so are
-the runs with the release bars of the first three (29, 30 and 30). The release-bar run of
-`fdeq_eco` was still running when this commit was made.
+the runs with the release bars (29, 30, 30 and 31).
 
 The mend: with a beat on every edge the filter read every tap macro on every edge, so a tap read
 of a word at a slot that no frame reached never got the read port and held `pready` low. The tap
@@ -93,13 +92,14 @@ in one piece on the mended RTL.
 
 ## Open items
 
-- The release-bar run of `fdeq_eco` on release-3's databases had not finished at this commit.
 - Release 1.0 needs one `make signoff THREADS=12` that passes in one piece, from a commit at or
-  after bbe414a in a fresh clone with an empty build folder, recorded as a run.
-- The final set of hand-off views misses its read-back by 0.2 ps: the worst input port setup at
-  SS through the views' Liberty is 3.20 ps from the database (limit 3 ps), at `err_data[85]`
-  (+29.92 ps in the database, +31.25 ps through the views' netlist and SDC, +33.13 ps through
-  the Liberty). The ECO set is within 1.22 ps.
+  after this one in a fresh clone with an empty build folder, recorded as a run.
+- The final set of hand-off views of release-3 missed its read-back by 0.2 ps (3.20 ps against
+  3 ps at `err_data[85]`, SS input setup), because the views' Liberty gave each input the larger
+  end of its load alone, so the capturing `clk` was timed 2 ps late through the checker's driving
+  cell. The views now carry each input's load as a range; views-final on release-3's databases
+  then read back 43 of 43 (within 1.33 ps, runs/views_2.rst). The release run has yet to show it
+  on its own views.
 - The partition's utilization misses its 54% target: the copy of word 0 fills the frozen core to
   55.9% at floorplan and 59.0% at placement. The frozen outline (9,640 um2 at most) leaves no
   room to restore it, and the copy cannot be smaller without losing the read bound after a
