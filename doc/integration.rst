@@ -248,7 +248,8 @@ chip takes outside the block. Every minimum delay is 0.
 
 With these budgets the input register has 950 - 380 - 29 = 541 ps for ``in_*`` and 446 ps for
 ``err_*``, and the output register has 541 ps to the ``out_*`` pins. Every output but ``prdata``
-comes from a register, and ``out_data`` holds its last value while ``out_valid`` is low.
+comes from a register, and ``out_data`` holds its last value when ``out_valid`` is low, except at the first ``clk``
+edge of a core reset, where it can load once.
 
 Supply
 ------
@@ -268,9 +269,9 @@ points are generated from the floorplan by ``make fdeq-feed-points`` into
      - north to south, 2.0 um wide, two of each rail in every 40 um and 10 um apart: ``VDD`` at
        x = 20 + 40i and 30 + 40i, ``VSS`` at x = 40 + 40i and 50 + 40i
    * - feed points
-     - one 40 um array per rail, ``VDD`` at (20 + 40i, 20 + 40j) and ``VSS`` at
-       (40 + 40i, 40 + 40j), wherever a point lies on a strap of its rail inside the outline:
-       69 points for ``VDD`` and 66 for ``VSS``
+     - one 40 um array per rail, ``VDD`` at (20 + 40i, 19.54 + 40j) and ``VSS`` at
+       (40 + 40i, 24.54 + 40j), each on a crossing of its rail's M8 and M9 straps inside the
+       outline: 69 points for ``VDD`` and 66 for ``VSS``
    * - IR drop, top
      - 1.5% per rail, from the feed points to the partitions' pins and the top's cells
    * - IR drop, partition
@@ -407,8 +408,10 @@ frame n.
      - A first beat before the 64th beat of the previous error frame cuts that frame, and its
        remaining slots are never applied.
    * - rejected frames
-     - Error frames for a cut input frame, and any error frame in the 320 cycles after ``rst_n``
-       is released, are rejected at their first beat and counted in ``ERR_REJECTED``. So is every
+     - Error frames for a cut input frame, and any error frame whose first beat is sampled less
+       than 319 cycles after the first ``clk`` edge that takes beats after a core reset (the
+       322nd edge after ``rst_n`` rises, or the 323rd), are rejected at their first beat and
+       counted in ``ERR_REJECTED``. So is every
        error frame while ``CTRL.ADAPT`` is 0.
    * - tap bound
      - An error value is in its taps 11 to 74 cycles after its second beat is sampled (requirement

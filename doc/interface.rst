@@ -143,7 +143,7 @@ Top-level ports
        18 its ``pclk`` chain
 
 Outputs other than ``prdata`` are driven from registers. ``out_data`` holds its last value when
-``out_valid`` is low. While ``presetn`` is asserted ``pready``, ``pslverr`` and ``prdata`` are low.
+``out_valid`` is low, except at the first ``clk`` edge of a core reset, where it can load once. While ``presetn`` is asserted ``pready``, ``pslverr`` and ``prdata`` are low.
 
 Registers
 ---------
@@ -163,8 +163,9 @@ ignore writes.
      - ``CTRL``
      - RW
      - 0x0000_0080
-     - [0] ``ADAPT``: accept error frames. [1] ``PRESET``: write 1 to load the identity taps, reads 1
-       while the preset runs. [7:4] ``STEP``: step m, the update is scaled by 2^-(4+m)
+     - [0] ``ADAPT``: accept error frames. [1] ``PRESET``: write 1 to load the identity taps
+       (ignored while a preset runs), reads 1 while the preset runs. [7:4] ``STEP``: step m, the
+       update is scaled by 2^-(4+m). Each update takes the step as it stands at its visit
    * - 0x004
      - ``REF_EXP``
      - RW
@@ -276,7 +277,18 @@ Collisions and ordering
    * - Beat at the first two edges after ``rst_n`` rises (the third can go either way)
      - Ignored. A frame that starts then is not seen, and its later beats are ignored.
    * - Error frame accepted into a buffer whose previous frame still has pending slots
-     - The old slots are dropped and counted at the new frame's first store write.
+     - The old slots are dropped at the new frame's first store write, and counted in the cycles
+       that follow, one slot a cycle in each partition.
+   * - Takeover on the edge of a visit of a pending slot of the buffer's previous frame
+     - The visit stands, and the takeover does not count that slot. A visit of slot 0 on that
+       edge is dropped and counted once, because the new frame's slot 0 is written there on that
+       edge.
+   * - Third acceptance into a buffer before the held frame's slot 0 reaches the store
+     - Every slot-0 write takes the buffer over with its own frame's number, shift, group and
+       age, also when a later frame has been accepted into the buffer since.
+   * - Error first beat sampled at the edge at which its history entry is rewritten by a first
+       beat or completed by a 64th beat
+     - The lookup sees the entry as it stood before that edge.
    * - Both buffers pending for one slot at a visit (frames off the 64-cycle grid)
      - The buffer accepted first is applied. The other waits for the next visit.
 
@@ -297,7 +309,9 @@ port registers sampled at edge t.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock, and the core reset already synchronized by the top (active low, synchronous)
+     - core clock, and the core reset already synchronized by the top (active low, synchronous).
+       The partition registers it once more, so its outputs are low from the second edge at which
+       ``rst_n`` is low, and a tap request not yet served is dropped
    * - ``in_valid``, ``in_first``
      - in
      - 1
@@ -334,7 +348,7 @@ port registers sampled at edge t.
    * - ``err_drop``
      - out
      - 1
-     - one cycle for each slot dropped by the age check
+     - one cycle for each slot dropped by the age check or at a buffer takeover
    * - ``out_valid``
      - out
      - 1
@@ -346,7 +360,7 @@ port registers sampled at edge t.
    * - ``cfg_step``
      - in
      - 4
-     - step m
+     - step m. Each update takes the step as it stands at its visit
    * - ``tap_valid``, ``tap_write``
      - in
      - 1
@@ -354,7 +368,8 @@ port registers sampled at edge t.
    * - ``tap_preset``
      - in
      - 1
-     - one cycle to start the 64-cycle identity preset of the tap bank
+     - one cycle to start the 64-cycle identity preset of the tap bank. A tap request during the
+       preset is served after it
    * - ``tap_index``
      - in
      - 9
@@ -366,7 +381,7 @@ port registers sampled at edge t.
    * - ``tap_done``
      - out
      - 1
-     - one cycle when the request has been served
+     - one cycle when a ``tap_valid`` request has been served. A preset gives none
    * - ``tap_rdata``
      - out
      - 32

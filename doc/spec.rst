@@ -188,15 +188,18 @@ A core reset clears every valid bit. A cut frame leaves its entry invalid.
 An error frame is accepted at its first beat when all of these hold:
 
 - ``CTRL.ADAPT`` is set,
-- at least 320 cycles have passed since the core reset was released (the limit on the error round
-  trip, so that no error frame from before the reset is taken),
+- the first beat is sampled 319 or more cycles after the first ``clk`` edge that takes beats
+  after a core reset (the 322nd edge after ``rst_n`` rises, or the 323rd when the third edge takes
+  no beats), which bounds the error round trip so that no error frame from before the reset is
+  taken,
 - the history entry for ``err_frame`` is valid and holds that frame number.
 
 Accepted frames alternate between the two buffers of the error store. The frame's number n, its
 shift, its group and its age A = (F - n) mod 16 (F is the number of the latest input frame
 started, counted after a frame start on the same edge) are held for the buffer from acceptance, and take over the buffer at the frame's first
 error-store write (slot 0). Any slot of the buffer's previous frame still pending then is dropped
-and counted. A is raised by one at every input frame start and saturates at 7. A rejected frame
+at the new frame's first store write, and counted in the cycles that follow, one slot a cycle in
+each partition. A is raised by one at every input frame start and saturates at 7. A rejected frame
 is counted and its beats are ignored. Acceptance is decided at the first beat
 alone. ``CTRL.ADAPT`` cleared later does not stop a frame already accepted.
 
@@ -235,8 +238,8 @@ The old tap values come from the filter's tap register when the filter reads the
 always the case with continuous input. In a cycle in which the filter reads nothing the gradient
 unit reads the word itself. The new values are written 6 cycles after the visit for side 0 and
 7 cycles after it for side 1. With U = 8 a group holds one side, and its single multiplier
-forms the x and y products one after the other, so that side is written 7 cycles after the visit. A write that is still in flight when the same word is visited
-again defers that visit's update by one sweep.
+forms the x and y products one after the other, so that side is written 7 cycles after the visit. A visit that comes while the slot's previous
+update is still being written takes its old taps after that write lands.
 
 For frames on the grid and error frames that are not cut, an error value is therefore in its taps
 11 to 74 cycles after its second beat is sampled, within the 76-cycle requirement: at most 3 cycles to the store, up to 64 waiting for the visit, and 7 to
@@ -282,8 +285,8 @@ Tap preset
 
 Writing 1 to ``CTRL.PRESET`` loads every tap of every partition with the identity, H(b,x,0) =
 H(b,y,1) = 16384 + 0j and every other tap 0, so that Zx = X and Zy = Y. The preset writes word j
-of all four tap macros on the j-th cycle after the request reaches the partitions (j = 0 to 63)
-and takes the write ports for those 64 cycles. Each preset write is a tap write of the whole
+(slot j >> 1, side j & 1) of all four tap macros at the (j+1)-th ``clk`` edge after the partition
+samples the request (j = 0 to 63), and takes the write ports for those 64 cycles. Each preset write is a tap write of the whole
 word, so it cancels any update of the word in flight, as an APB tap write does. Gradient
 updates whose writes fall in the 64 cycles are discarded, and later updates start from the
 preset values. ``CTRL.PRESET`` reads 1 until the
@@ -335,7 +338,8 @@ in the middle of a transfer.
      - Clears the core: sequencer, history, pipelines, error-store flags, configuration and
        counters. Tap memories keep their contents. The input and error ports accept no beat,
        ``out_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, and APB accesses
-       complete with ``pslverr``.
+       complete with ``pslverr``. Tap writes already under way, a preset's words among them, can
+       land up to the third ``clk`` edge after ``rst_n`` falls.
    * - ``presetn``
      - 20 cycles of ``pclk`` (200 ns)
      - Clears the APB slave. The core runs on with its configuration. An access that the core

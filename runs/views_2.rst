@@ -2,7 +2,7 @@ Hand-off views: load ranges of the inputs
 ==========================================
 
 views-2 ran ``make views-final BUILD=/var/cache/fdeq-release3 THREADS=8`` on release-3's final
-databases (runs/release_3.rst) from the working tree of this commit, at 23:05 to 23:20 UTC on
+databases (runs/release_3.rst) from the working tree of this commit, at 22:23 to 22:32 UTC on
 27 December 2026, after release-3's own views-final had read back 42 of 43 items. The manifest
 carries ``ae25fb5-dirty``. The views are not committed. The ECO set was not made again in this
 run.
