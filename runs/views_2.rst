@@ -4,8 +4,8 @@ Hand-off views: load ranges of the inputs
 views-2 ran ``make views-final BUILD=/var/cache/fdeq-release3 THREADS=8`` on release-3's final
 databases (runs/release_3.rst) from the working tree of this commit, at 22:23 to 22:32 UTC on
 27 December 2026, after release-3's own views-final had read back 42 of 43 items. The manifest
-carries ``ae25fb5-dirty``. The views are not committed. The ECO set was not made again in this
-run.
+carries ``ae25fb5-dirty``. ``make views-eco`` of commit 3f96442 followed on release-3's ECO
+databases at 22:33 to 22:44 (THREADS=2). The views are not committed.
 
 Cause of the miss
 -----------------
@@ -44,5 +44,17 @@ Read-back
    fast    hold   outputs        +41.57 prdata[7]              +41.58 prdata[7]              +41.76 prdata[7]                   0.19
    PASS views_check /var/cache/fdeq-release3/views/final: 0 of 43 items failed
 
-The 1.33 ps left on the inputs lies between the database and the views' netlist with the views
+The largest difference of a single port between the Liberty and the database, over every timed
+port, fell from 3.56 ps (``scan_in[2]``, SS setup) to 1.39 ps (``out_valid``, SS setup). The ECO
+set, which read back 43 of 43 in release-3 within 1.22 ps, reads back 43 of 43 within 1.02 ps:
+
+.. code-block:: text
+
+   slow    setup  inputs         +30.36 err_data[85]           +29.68 err_data[85]           +29.38 err_data[85]                0.98
+   slow    setup  outputs       +218.36 scan_out[12]          +219.05 scan_out[12]          +219.05 scan_out[12]                0.69
+   fast    hold   inputs         +12.63 scan_in[1]             +11.77 scan_in[1]             +11.61 scan_in[1]                  1.02
+   fast    hold   outputs        +42.01 prdata[7]              +42.02 prdata[7]              +42.22 prdata[7]                   0.20
+   PASS views_check /var/cache/fdeq-release3/views/eco: 0 of 43 items failed
+
+The 1.33 ps left on the final set's inputs lies between the database and the views' netlist with the views
 SDC (the resolved reference arrival), not in the Liberty; it was not traced further.
