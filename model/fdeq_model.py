@@ -326,7 +326,6 @@ class Fdeq:
         self.held = [None, None]
         self.visited = None
         self.error_slots = [[ErrorSlot() for _ in range(SLOTS)] for _ in range(2)]
-        self.slot_busy_until = [-1] * SLOTS
         self.history_lookup = None
 
         self.filter_reads = defaultdict(list)
@@ -576,11 +575,6 @@ class Fdeq:
         for other in pending[1:]:
             self.visit_log.append((edge, slot, "waited", self.buffers[other].acceptance))
 
-        if self.slot_busy_until[slot] > edge:
-            self.note("update of slot %d deferred by one sweep" % slot)
-            self.visit_log.append((edge, slot, "deferred", meta.acceptance))
-            return
-
         entry = self.error_slots[buffer][slot]
         entry.written = False
 
@@ -612,7 +606,6 @@ class Fdeq:
             self.gradient_reads[update.read_edge(side)].append((update, side))
             self.gradient_writes[update.write_edge(side)].append((update, side))
         self.active_updates.append(update)
-        self.slot_busy_until[slot] = update.last_write_edge
         self.tap_latencies.append(update.last_write_edge - entry.error_edge)
         self.visit_log.append((edge, slot, "applied", meta.acceptance))
 

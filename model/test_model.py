@@ -324,6 +324,60 @@ def test_off_grid_start_cancels_old_visits():
     assert visits[(1, 0)] == (268, "applied")
 
 
+def revisit_after_off_grid_start(update_frames):
+    """Slot 1 of one tap group, updated at 259 on the grid of 0 and again at 263 on the
+    grid of a frame that starts at 260.
+
+    The error frame for frame 1 at 251 - U writes slots 0 and 1 and is cut by U - 1
+    one-beat frames, so the error frame for frame 2 at 256 is accepted U later and
+    updates the same group. Its slot 0 takes the buffer over at 260, after slot 1 of the
+    first frame was visited at 259, and its slot 1 is written at 262.
+    """
+    model = Fdeq(update_frames)
+    model.apb_write(CTRL, 0x02)
+    model.apb_write(CTRL, 0x01)
+    first = 251 - update_frames
+    errors = [error_beats(first, 1, length=4)]
+    errors += [error_beats(first + 4 + beat, 1, length=1) for beat in range(update_frames - 1)]
+    errors += [error_beats(256, 2)]
+    frames = [0, 64, 128, 192, 260, 324, 388, 452]
+    inputs = {start + beat for start in frames for beat in range(64)} | {256, 257, 258, 259}
+    starts = set(frames) | {256}
+    error_lines = {}
+    for number, edges in errors:
+        for beat, edge in enumerate(edges):
+            error_lines[edge] = (int(beat == 0), number if beat == 0 else 0)
+    data = pack_lanes([SAMPLE] * LANES)
+    error = pack_lanes([ERROR] * LANES)
+    while model.edge < 300:
+        edge = model.edge
+        first_beat, number = error_lines.get(edge, (0, 0))
+        model.step(PortInputs(int(edge in inputs), int(edge in starts), 0, data,
+                              int(edge in error_lines), first_beat, number, error))
+    assert not model.ambiguities, model.ambiguities
+    return model
+
+
+def test_revisit_takes_taps_after_previous_write():
+    # The second update reads side 0 at 266 and side 1 at 267, after the first one wrote
+    # them at 265 and 266, so the tap takes both deltas. With U = 8 the single side is
+    # written at 266, the edge of the second read, which returns the written word.
+    for update_frames in (2, 4, 8):
+        model = revisit_after_off_grid_start(update_frames)
+        slot_one = [(edge, outcome, owner) for edge, slot, outcome, owner in model.visit_log
+                    if slot == 1]
+        assert slot_one == [(259, "applied", 0), (263, "applied", update_frames)]
+        for term, side in group_taps(0, update_frames):
+            for output in range(2):
+                start = identity_tap(term, output)
+                once = expected_tap(term, side, output, start)
+                twice = expected_tap(term, side, output, once)
+                index = tap_index(3, term, 1, side, output)
+                writes = [(edge, value) for edge, tap, value in model.tap_log if tap == index]
+                assert [value for _, value in writes] == [once, twice]
+                assert model.taps[index] == twice != once
+
+
 def test_partitions_see_frame_two_edges_late():
     # frame 4 is cut after one beat and writes no slot, and frame 5 starts on the grid at
     # 320. At 321 the partitions still see frame 4 with w = 0, so slot 0 of the error frame
