@@ -190,7 +190,6 @@ module fdeq_tb;
   bit          error_traffic;
   int          slots_applied;
   int          slots_dropped;
-  int          slots_deferred;
   int          slots_double;
   int          slots_replaced;
   int          visits_cancelled;
@@ -559,11 +558,6 @@ module fdeq_tb;
     end else begin
       buffer = ready[0] ? 0 : 1;
     end
-    if (t < last_update[slot] + 7) begin
-      slots_deferred++;
-      return;
-    end
-
     // age check against frame F as the partitions see it
     owner = buffer_owner[buffer];
     age = accepted_age[owner] + part_sequence - accepted_starts[owner];
@@ -1176,8 +1170,8 @@ module fdeq_tb;
     end
     $display("bench: %0d lines compared, %0d output beats predicted, %0d bin pairs timed, %0d apb accesses",
              lines_compared, beats_compared, out_pairs, apb_accesses);
-    $display("bench: error slots %0d applied, %0d dropped by age, %0d replaced at a takeover, %0d deferred",
-             slots_applied, slots_dropped, slots_replaced, slots_deferred);
+    $display("bench: error slots %0d applied, %0d dropped by age, %0d replaced at a takeover",
+             slots_applied, slots_dropped, slots_replaced);
     if (slots_double > 0)
       $display("bench: %0d visits found both buffers of a slot pending", slots_double);
     if (visits_cancelled > 0)
@@ -1813,7 +1807,6 @@ module fdeq_tb;
     error_traffic = 1'b0;
     slots_applied = 0;
     slots_dropped = 0;
-    slots_deferred = 0;
     slots_double = 0;
     slots_replaced = 0;
     visits_cancelled = 0;
