@@ -326,7 +326,6 @@ class Fdeq:
         self.held = [None, None]
         self.visited = None
         self.error_slots = [[ErrorSlot() for _ in range(SLOTS)] for _ in range(2)]
-        self.history_lookup = None
 
         self.filter_reads = defaultdict(list)
         self.gradient_reads = defaultdict(list)
@@ -443,7 +442,9 @@ class Fdeq:
         self._visit(edge, starts_frame and self._off_grid(edge))
 
         self._write_stores(edge)
-        self.history_lookup = None
+
+        # the error port comes first, so that a lookup sees the history entry as it stood
+        # before a first beat or a 64th beat of this edge changed it
         self._error_port(edge, port)
         self._input_port(edge, port)
 
@@ -653,7 +654,6 @@ class Fdeq:
 
     def _start_error_frame(self, edge, number):
         entry = self.history[number % 8]
-        self.history_lookup = number % 8
         since_release = edge - self.release_edge
         valid = self.adapt == 1 and entry.valid and entry.number == number
         if valid and abs(since_release - BLACKOUT_CYCLES) <= BLACKOUT_MARGIN:
@@ -720,9 +720,6 @@ class Fdeq:
         self.next_frame_number = (number + 1) % 16
         self.frame_serial += 1
         shift = alignment_shift(exponent, self.ref_exp)
-        if self.history_lookup == number % 8:
-            self.note("error frame looks up history entry %d as frame %d starts"
-                      % (number % 8, number))
         self.history[number % 8] = HistoryEntry(number, shift, False, self.frame_serial)
         for meta in self.buffers + self.held:
             if meta is not None:
@@ -752,9 +749,6 @@ class Fdeq:
         frame.beats += 1
         if frame.beats == FRAME_BEATS:
             entry = self.history[frame.number % 8]
-            if self.history_lookup == frame.number % 8:
-                self.note("error frame looks up history entry %d as frame %d completes"
-                          % (frame.number % 8, frame.number))
             if entry.serial == frame.serial:
                 entry.valid = True
             self.frame_log[frame.serial][1] = True

@@ -276,6 +276,19 @@ def test_age_check_counts_stored_latest():
     assert stopped_input_outcomes(5) == {"dropped": SLOTS}
 
 
+def test_history_lookup_before_edge():
+    # Frame 1 completes at 127 and entry 1 is rewritten by frame 9 at 576. A lookup on
+    # each of those edges sees the entry as it stood before, so the first is rejected and
+    # the second takes frame 1, whose age is 7 after the start on its edge.
+    model = adapting_model()
+    errors = [error_beats(127, 1, length=1), error_beats(128, 1, length=1),
+              error_beats(576, 1)]
+    traffic(model, 800, [64 * frame for frame in range(10)], errors)
+    assert model.err_rejected == 1
+    assert model.err_accepted == 2
+    assert outcomes(model, 1) == {"dropped": list(range(SLOTS))}
+
+
 def test_first_accepted_buffer_applied_first():
     # the second frame (buffer 1) writes slot 0 only, the third (buffer 0) writes it two
     # cycles later, and both are pending at the visit of slot 0 in frame 5
