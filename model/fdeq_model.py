@@ -323,8 +323,7 @@ class Fdeq:
 
         self.error_frame = None
         self.buffers = [ErrorBuffer(), ErrorBuffer()]
-        self.held = [None, None]
-        self.visited = None
+        self.held = {}
         self.error_slots = [[ErrorSlot() for _ in range(SLOTS)] for _ in range(2)]
 
         self.filter_reads = defaultdict(list)
@@ -437,7 +436,6 @@ class Fdeq:
                 self.note("first beat on the third edge after reset")
 
         self._reach_partitions(edge)
-        self.visited = None
         starts_frame = self.takes_beats(edge) and port.in_valid and port.in_first
         self._visit(edge, starts_frame and self._off_grid(edge))
 
@@ -571,13 +569,19 @@ class Fdeq:
             return
 
         buffer = pending[0]
-        self.visited = (buffer, slot)
         meta = self.buffers[buffer]
         for other in pending[1:]:
             self.visit_log.append((edge, slot, "waited", self.buffers[other].acceptance))
 
         entry = self.error_slots[buffer][slot]
         entry.written = False
+
+        # the new frame's slot 0 is written as the visit reads it, so the visit is dropped
+        if slot == 0 and any(write[0] == buffer and write[2] == 0
+                             for write in self.error_store_writes.get(edge, ())):
+            self.err_dropped += LANES
+            self.visit_log.append((edge, slot, "replaced", meta.acceptance))
+            return
 
         # the buffer ages already count a start at the previous edge, which the partitions
         # see only at the next one
@@ -618,27 +622,25 @@ class Fdeq:
             self.stored_edges.setdefault(serial, {})[slot] = edge
 
         for buffer, acceptance, slot, errors, error_edge in self.error_store_writes.pop(edge, []):
-            held = self.held[buffer]
-            if slot == 0 and held is not None and held.acceptance == acceptance:
-                self._take_over(edge, buffer)
+            if slot == 0:
+                self._take_over(edge, buffer, acceptance)
             if self.buffers[buffer].acceptance != acceptance:
-                self.note("store write of slot %d lands in buffer %d held by another frame"
-                          % (slot, buffer))
-                continue
+                raise ModelError("store write of slot %d lands in buffer %d held by another frame"
+                                 % (slot, buffer))
             self.error_slots[buffer][slot] = ErrorSlot(True, edge, error_edge, errors)
 
-    def _take_over(self, edge, buffer):
-        if self.visited is not None and self.visited[0] == buffer:
-            self.note("buffer %d taken over on the visit of its pending slot %d"
-                      % (buffer, self.visited[1]))
+    def _take_over(self, edge, buffer, acceptance):
+        # Each accepted frame keeps its own held values, because a later frame can be
+        # accepted into the buffer before this frame's slot 0 reaches the store.
         old = self.buffers[buffer]
         for slot, entry in enumerate(self.error_slots[buffer]):
             if entry.written:
                 entry.written = False
                 self.err_dropped += LANES
                 self.visit_log.append((edge, slot, "replaced", old.acceptance))
-        self.buffers[buffer] = self.held[buffer]
-        self.held[buffer] = None
+        self.buffers[buffer] = self.held.pop(acceptance)
+        for earlier in [number for number in self.held if number < acceptance]:
+            del self.held[earlier]
 
     # error port
 
@@ -665,14 +667,9 @@ class Fdeq:
 
         acceptance = self.err_accepted
         buffer = acceptance % 2
-        held = self.held[buffer]
-        if held is not None and any(write[:2] == (buffer, held.acceptance)
-                                    for writes in self.error_store_writes.values()
-                                    for write in writes):
-            self.note("buffer %d held again before the held frame's first store write" % buffer)
         age = (self.latest_frame[0] - number) % 16
-        self.held[buffer] = ErrorBuffer(number, entry.shift, acceptance % self.update_frames, age,
-                                        entry.serial, acceptance)
+        self.held[acceptance] = ErrorBuffer(number, entry.shift, acceptance % self.update_frames,
+                                            age, entry.serial, acceptance)
         self.err_accepted += 1
         self.error_frame = ErrorFrame(number, True, buffer, acceptance)
         self.acceptance_log[acceptance] = entry.serial
@@ -721,9 +718,8 @@ class Fdeq:
         self.frame_serial += 1
         shift = alignment_shift(exponent, self.ref_exp)
         self.history[number % 8] = HistoryEntry(number, shift, False, self.frame_serial)
-        for meta in self.buffers + self.held:
-            if meta is not None:
-                meta.age = min(MAX_AGE, meta.age + 1)
+        for meta in self.buffers + list(self.held.values()):
+            meta.age = min(MAX_AGE, meta.age + 1)
         self.starts_in_flight.append((edge, number, self.frame_serial, self._off_grid(edge)))
         self.latest_start = edge
         self.latest_frame = (number, self.frame_serial)

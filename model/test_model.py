@@ -237,6 +237,44 @@ def test_takeover_drops_pending_slots():
     assert model.err_dropped == (SLOTS - 6) * LANES
 
 
+def third_acceptance(start):
+    """Error frames for frame 1 with two beats at start, for frame 1 with one beat and for
+    frame 2, each on the next edge, so that the third is accepted into the first one's
+    buffer before the first one's slot 0 reaches the store at start + 4."""
+    model = adapting_model()
+    errors = [error_beats(start, 1, length=2), error_beats(start + 2, 1, length=1),
+              error_beats(start + 3, 2)]
+    traffic(model, 700, [64 * frame for frame in range(8)], errors)
+    return model
+
+
+def test_third_acceptance_takes_over_with_own_values():
+    # the first frame's slot 0 is written at 256 with its own group, term 0, and applied at
+    # 257 before the third frame takes the buffer over at 259 for term 2
+    model = third_acceptance(252)
+    assert outcomes(model, 0) == {"applied": [0]}
+    assert outcomes(model, 2) == {"applied": list(range(SLOTS))}
+    assert model.err_dropped == 0
+    for output in range(2):
+        for side in range(2):
+            once = expected_tap(0, side, output, identity_tap(0, output))
+            assert model.taps[tap_index(5, 0, 0, side, output)] == once
+            assert model.taps[tap_index(5, 0, 1, side, output)] == identity_tap(0, output)
+            assert model.taps[tap_index(5, 2, 0, side, output)] == expected_tap(2, side, output, (0, 0))
+
+
+def test_takeover_on_visit_of_slot_zero():
+    # the third frame's slot 0 write at 257 takes the buffer over on the visit of the first
+    # frame's slot 0, which is dropped and counted once, and waits for the visit at 321
+    model = third_acceptance(250)
+    assert outcomes(model, 0) == {"replaced": [0]}
+    assert outcomes(model, 2) == {"applied": list(range(SLOTS))}
+    assert [entry[0] for entry in model.visit_log if entry[3] == 2][:2] == [321, 323]
+    assert model.err_dropped == LANES
+    for side in range(2):
+        assert model.taps[tap_index(5, 0, 0, side, 0)] == identity_tap(0, 0)
+
+
 def late_frame_outcomes(delay):
     """Outcomes of an error frame for frame 0 that starts delay cycles after it."""
     model = adapting_model()
