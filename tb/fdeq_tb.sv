@@ -558,6 +558,18 @@ module fdeq_tb;
     end else begin
       buffer = ready[0] ? 0 : 1;
     end
+
+    // a new frame's slot 0 written into the buffer on this edge overwrites the slot as it
+    // is read, so the visit is dropped and counted
+    if (slot == 0)
+      for (int index = 0; index < write_edge_queue.size() && write_edge_queue[index] <= t; index++)
+        if (write_slot_queue[index] == 0 && int'(write_buffer_queue[index]) == buffer) begin
+          slots_replaced++;
+          count_dropped += 8;
+          pending[buffer][slot] = 1'b0;
+          return;
+        end
+
     // age check against frame F as the partitions see it
     owner = buffer_owner[buffer];
     age = accepted_age[owner] + part_sequence - accepted_starts[owner];
