@@ -26,8 +26,7 @@ READ_ONLY_REGISTERS = (FRAME_COUNT, CUT_FRAMES, ERR_ACCEPTED, ERR_REJECTED, ERR_
 REGISTERS = (CTRL, REF_EXP) + READ_ONLY_REGISTERS + (TAP_INDEX, TAP_DATA)
 
 CTRL_RESET = 0x80
-BLACKOUT_CYCLES = 320
-BLACKOUT_MARGIN = 3
+BLACKOUT_CYCLES = 319
 UNCERTAIN_EDGE_AFTER_RESET = 2
 MAX_AGE = 7
 STORE_WRITE_LAG = 3
@@ -353,6 +352,9 @@ class Fdeq:
             return self.third_edge_taken
         return after > UNCERTAIN_EDGE_AFTER_RESET
 
+    def first_taking_edge(self):
+        return self.release_edge + UNCERTAIN_EDGE_AFTER_RESET + int(not self.third_edge_taken)
+
     # register access with the core idle
 
     def apb_write(self, address, value):
@@ -656,11 +658,8 @@ class Fdeq:
 
     def _start_error_frame(self, edge, number):
         entry = self.history[number % 8]
-        since_release = edge - self.release_edge
         valid = self.adapt == 1 and entry.valid and entry.number == number
-        if valid and abs(since_release - BLACKOUT_CYCLES) <= BLACKOUT_MARGIN:
-            self.note("error frame starts at the end of the blackout")
-        if not valid or since_release < BLACKOUT_CYCLES:
+        if not valid or edge - self.first_taking_edge() < BLACKOUT_CYCLES:
             self.err_rejected += 1
             self.error_frame = ErrorFrame(number, False)
             return

@@ -140,6 +140,28 @@ def test_blackout_after_core_reset():
     assert not model.ambiguities
 
 
+def blackout_acceptances(third_edge_taken):
+    """Edges after the rise of rst_n of one-beat error frames for frame 0 that are accepted."""
+    model = Fdeq()
+    model.core_reset(third_edge_taken)
+    model.apb_write(CTRL, 0x51)
+    lines = [(int(edge % 64 == 3), int(319 <= edge <= 323), int(319 <= edge <= 323), 0)
+             for edge in range(330)]
+    accepted = []
+    for edge, line in enumerate(lines):
+        before = model.err_accepted
+        drive(model, [line])
+        if model.err_accepted > before:
+            accepted.append(edge + 1)
+    return accepted
+
+
+def test_blackout_ends_319_cycles_after_first_taking_edge():
+    # the 322nd edge after rst_n rises, or the 323rd when the third edge takes no beats
+    assert blackout_acceptances(True) == [322, 323, 324]
+    assert blackout_acceptances(False) == [323, 324]
+
+
 def frames_seen_after_reset(first_edge, third_edge_taken=False):
     model = Fdeq()
     model.core_reset(third_edge_taken)
