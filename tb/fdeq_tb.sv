@@ -385,6 +385,12 @@ module fdeq_tb;
     tap_index_known = 1'b0;
   endtask
 
+  // The blackout ends 319 cycles after the first edge that takes beats. rst_n rises between
+  // edges in these runs, so that is the third edge after the rise, or the first in scan mode.
+  function automatic bit blackout_over();
+    return release_edges >= (test_mode ? 1 : 3) + BLACKOUT_CYCLES - 1;
+  endfunction
+
   // error stream at one edge
   task automatic track_error(longint t);
     bit take;
@@ -398,7 +404,7 @@ module fdeq_tb;
         err_number = err_frame;
         energy_sum = 0;
         entry = int'(err_frame[2:0]);
-        err_accepted = cfg_adapt && release_edges >= BLACKOUT_CYCLES && history_valid_before[entry] &&
+        err_accepted = cfg_adapt && blackout_over() && history_valid_before[entry] &&
                        history_number_before[entry] == err_frame;
         if (err_accepted) begin
           err_buffer = next_buffer;
