@@ -740,6 +740,36 @@ def cut():
         case.input_frame(start + 3, exponent_of())
         start += 67
 
+    # Frames 36 to 45 follow on the grid of 2190. In each pair below an error frame with slot
+    # 0 is cut by a one-beat frame, and the next frame is accepted into its buffer before that
+    # slot reaches the store. The slot is written at 2446 with its own frame's values and
+    # applied at 2447. At 2575 the next frame's slot 0 is written on the visit of the slot,
+    # which is dropped and counted. At 2713 the visit of slot 5 comes on the edge of the
+    # takeover, and it stands.
+    for frame in range(36, 45):
+        case.input_frame(start, exponent_of())
+        start += 64
+    start = case.input_frame(start, exponent_of(), length=4)
+    for frame, begin in ((36, 2442), (38, 2568)):
+        case.error_frame(begin, frame, length=2)
+        case.error_frame(begin + 2, frame, length=1)
+        case.error_frame(begin + 3, frame + 1)
+    case.error_frame(2696, 40, length=12)
+    case.error_frame(2708, 40, length=1)
+    case.error_frame(2709, 41)
+
+    # Frame 45 is cut at beat 4 by frame 46, which starts off the grid at 2834. The error
+    # frame for frame 43 has slot 1 applied at 2833, and after three one-beat frames the one
+    # for frame 44, in the same tap group, has it applied at 2837 on the new grid. Its reads
+    # at 2840 and 2841 come after the first update's writes at 2839 and 2840.
+    case.error_frame(2823, 43, length=4)
+    for begin in range(2827, 2830):
+        case.error_frame(begin, 43, length=1)
+    case.error_frame(2830, 44)
+    for frame in range(46, 49):
+        case.input_frame(start, exponent_of())
+        start += 64
+
     case.noise = True
     case.check_taps(case.random_taps(2))
 
@@ -750,6 +780,11 @@ def cut():
     # words 0 and 1 of the four terms, written as the filter read them
     case.check_taps(tap_index(partition, term, 0, side, output) for partition in (0, 5)
                     for term in range(4) for side in range(2) for output in range(2))
+
+    # slots 0, 1 and 5 of every term, after the takeovers and the revisit of slot 1
+    case.check_taps(tap_index(partition, term, slot, side, output) for partition in (2, 7)
+                    for term in range(4) for slot in (0, 1, 5) for side in range(2)
+                    for output in range(2))
     case.check_registers()
     return case
 
