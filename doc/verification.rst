@@ -43,20 +43,31 @@ that the specification gives for it, counted from the port edge of the beat that
 
 A frame start sampled at edge T reaches the partitions at T+2. Visits follow the grid of the
 latest start that has reached them, and the age check takes F from the same start. The buffer
-ages rise at T itself, so the check at T+1 takes a buffer's age as one lower. A frame that starts
-off the grid cancels a visit of the old grid at T or T+1, and the slot keeps its written flag
-for the new grid, which first visits slot 0 at T+65. A visit sees the stores as they stood
+ages rise at T itself, so the check at T+1 takes a buffer's age as one lower. A frame that
+starts off the grid cancels a visit of the old grid at T or T+1, and the slot keeps its written
+flag for the new grid, which first visits slot 0 at T+65. A visit sees the stores as they stood
 before its edge, and on every edge tap writes come before tap reads, so a read returns a word
-written on the same edge. A tap is kept as one value, and the word of two taps matters only for
-the write port and for cancellation. An APB tap write lands at the first edge at which the
-gradient unit does not write that macro, and cancels only its own half of an update in flight.
-A preset during traffic writes word j of every macro at the j-th edge of its 64, discards every
-gradient write in those edges, and cancels updates of each word in flight.
+written on the same edge. A visit that comes while the slot's previous update is still being
+written, which only a start off the grid allows, is applied at once, and its reads of the old
+taps fall on or after that update's writes. A tap is kept as one value, and the word of two taps
+matters only for the write port and for cancellation. An APB tap write lands at the first edge
+at which the gradient unit does not write that macro, and cancels only its own half of an update
+in flight. A preset during traffic writes word j of every macro at the j-th edge of its 64,
+discards every gradient write in those edges, and cancels updates of each word in flight.
+
+An error first beat takes its history entry as it stood before its edge. The values held from
+acceptance are kept for each accepted frame, and its slot 0 write takes the buffer over with
+them, also when a later frame has been accepted into the buffer since. A visit of slot 0 on the
+edge of its buffer's takeover is dropped and counted, because the new frame's slot 0 is written
+there on that edge. A visit of another slot on that edge stands, and the takeover does not count
+it.
 
 Register accesses in setup and in the final checks happen between edges with the core idle, so
 the APB handshake, ``pclk`` and ``presetn`` are outside the model. A tap access during traffic is
 placed at an edge chosen by the generator. Scan is not modelled. A core reset is modelled as an
-edge count from the release, with a switch for the third edge, which may go either way.
+edge count from the release, with a switch for the third edge, which may go either way. The
+switch also places the end of the blackout, which takes error first beats from the 322nd edge
+after ``rst_n`` rises, or from the 323rd when the third edge takes no beats.
 
 The model also logs what the cases need for their figures: the edge of every visit and its
 outcome (cancelled visits included), every tap write, the latency of every output pair, and the
@@ -65,28 +76,16 @@ latency from each applied error slot's second beat to its last tap write.
 Undefined situations
 ~~~~~~~~~~~~~~~~~~~~
 
-The specification leaves a few situations open. The model notes them, and the generator refuses
-any case in which one occurs.
+The specification leaves one situation open. The model notes it, and the generator refuses any
+case in which it occurs.
 
 .. list-table::
    :header-rows: 1
 
    * - situation
      - open point
-   * - visit of a slot whose previous update is still being written (frames off the grid)
-     - whether the deferral applies to any update of the slot or only to the same macro word,
-       and when the age is checked
-   * - error first beat on the edge at which its history entry is rewritten or completed
-     - whether the lookup sees the entry before or after that edge
-   * - takeover on the edge of a visit of a pending slot of the buffer's previous frame
-     - whether the slot is applied by the visit or dropped by the takeover, and how often it is
-       counted
-   * - third acceptance into a buffer before the held frame's slot 0 reaches the store
-     - which held values that write takes over
    * - first beat at the third edge after ``rst_n`` rises
-     - seen or not, by the specification
-   * - error first beat within three edges of the end of the 320-cycle blackout
-     - the blackout is not given to the edge
+     - seen or not, since the release is resolved to within one edge
 
 Some outcomes that the specification does define can still exceed the 76-cycle tap bound: a
 slot that waits a sweep because both buffers are pending, a slot whose visit is cancelled, and a
@@ -124,6 +123,17 @@ Self-tests
        dropped
    * - ``test_first_accepted_buffer_applied_first``
      - with both buffers pending, the one accepted first is applied
+   * - ``test_history_lookup_before_edge``
+     - an error first beat on the edge of its entry's 64th beat or rewrite sees the entry as it
+       stood before
+   * - ``test_third_acceptance_takes_over_with_own_values``
+     - a slot 0 write takes the buffer over with its own frame's values after a later frame was
+       accepted into the buffer
+   * - ``test_takeover_on_visit_of_slot_zero``
+     - a visit of slot 0 on the edge of its buffer's takeover is dropped and counted once
+   * - ``test_revisit_takes_taps_after_previous_write``
+     - with ``UPDATE_FRAMES`` of 2, 4 and 8, slot 1 visited again four edges after its update,
+       following a start off the grid, is applied at once and takes the taps that update wrote
    * - ``test_off_grid_start_cancels_old_visits``
      - a start off the grid cancels the old grid's visit at T+1 or at T, the slot is applied
        on the new grid, and slot 0 is first visited at T+65
@@ -136,8 +146,9 @@ Self-tests
      - an APB write in flight cancels its own half of the update, and the other half lands
    * - ``test_preset_cancels_update_in_flight``
      - preset writes cancel updates in flight and discard gradient writes in their 64 edges
-   * - ``test_blackout_after_core_reset``, ``test_third_edge_after_reset``
-     - beats after a core reset and the 320-cycle blackout
+   * - ``test_blackout_after_core_reset``, ``test_third_edge_after_reset``,
+       ``test_blackout_ends_319_cycles_after_first_taking_edge``
+     - beats after a core reset, and the blackout to the edge with the third edge taken or not
 
 Case files
 ----------
@@ -379,7 +390,15 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        that start on the grid are cut at beat 3 by frames that start three edges later. The
        visit of slot 0 at beat 1 writes words 0 and 1 of its term on the edges at which the
        filter reads them for the new frame, so the new frame takes the written taps, once for
-       each term. The taps of slot 8 and of words 0 and 1 are checked.
+       each term. In frames 36 to 45 error frames are cut by one-beat frames, each followed on
+       the next edge by a frame accepted into the cut frame's buffer. At 2446 a cut frame's slot
+       0 reaches the store after such an acceptance, takes the buffer over with its own frame's
+       values and is applied at 2447. At 2575 the next frame's slot 0 is written on the visit
+       of the cut frame's slot 0, which is dropped and counted, and at 2713 the visit of slot 5
+       stands on the edge of its buffer's takeover. Frame 46 starts
+       off the grid at 2834, and slot 1, updated at 2833, is visited again at 2837 for the same
+       tap group and takes the taps of that update. The taps of slot 8, of words 0 and 1, and
+       of slots 0, 1 and 5 in two partitions are checked.
    * - ``extremes``
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
        both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
@@ -470,11 +489,11 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 0
      - 0
    * - ``cut``
-     - 2364
+     - 3136
      - 11 to 75
-     - 509
+     - 646
      - 1
-     - 35
+     - 36
      - 5
    * - ``extremes``
      - 1134
@@ -545,7 +564,7 @@ logic at each level, and counts a mutant as caught when a testbench run fails or
 are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
 top's testbench, so they are caught only through the top's ports. Each figure below was given by
 the command beside it, on the RTL with the tap bank's copy of word 0 and with the testbench and
-cases described here.
+cases before the case ``cut`` took frames 36 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -614,10 +633,10 @@ ports would show it.
        control the edge at which a tap write reaches a partition.
    * - ``fdeq_part`` 13
      - ``read_slot == index[4:0]`` stuck at 0 in ``replaced``
-     - Survivor. A slot that a visit takes on the edge of its buffer's takeover is also counted
-       as replaced, so ``ERR_DROPPED`` rises by 8 more. This is the takeover on the edge of a
-       visit of a pending slot of the buffer's previous frame, listed under Undefined
-       situations, where how often that slot is counted is left open, so no case may check it.
+     - Survivor in the run above. A slot that a visit takes on the edge of its buffer's
+       takeover is also counted as replaced, so ``ERR_DROPPED`` rises by 8 more. No case then
+       had such a visit. The case ``cut`` now has one at 2713, and with this change made by hand
+       in the RTL the run ``cut`` fails on ``ERR_DROPPED``.
    * - ``fdeq_part`` 19
      - bit 4 of ``index`` stuck at 1 where ``seek_word`` takes the new request's word
      - Equivalent. On the request's first edge the word then never reads as word 0, so a read of
