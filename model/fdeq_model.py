@@ -26,8 +26,7 @@ READ_ONLY_REGISTERS = (FRAME_COUNT, CUT_FRAMES, ERR_ACCEPTED, ERR_REJECTED, ERR_
 REGISTERS = (CTRL, REF_EXP) + READ_ONLY_REGISTERS + (TAP_INDEX, TAP_DATA)
 
 CTRL_RESET = 0x80
-BLACKOUT_CYCLES = 320
-BLACKOUT_MARGIN = 3
+BLACKOUT_CYCLES = 319
 UNCERTAIN_EDGE_AFTER_RESET = 2
 MAX_AGE = 7
 STORE_WRITE_LAG = 3
@@ -323,11 +322,8 @@ class Fdeq:
 
         self.error_frame = None
         self.buffers = [ErrorBuffer(), ErrorBuffer()]
-        self.held = [None, None]
-        self.visited = None
+        self.held = {}
         self.error_slots = [[ErrorSlot() for _ in range(SLOTS)] for _ in range(2)]
-        self.slot_busy_until = [-1] * SLOTS
-        self.history_lookup = None
 
         self.filter_reads = defaultdict(list)
         self.gradient_reads = defaultdict(list)
@@ -355,6 +351,9 @@ class Fdeq:
         if after == UNCERTAIN_EDGE_AFTER_RESET:
             return self.third_edge_taken
         return after > UNCERTAIN_EDGE_AFTER_RESET
+
+    def first_taking_edge(self):
+        return self.release_edge + UNCERTAIN_EDGE_AFTER_RESET + int(not self.third_edge_taken)
 
     # register access with the core idle
 
@@ -439,12 +438,13 @@ class Fdeq:
                 self.note("first beat on the third edge after reset")
 
         self._reach_partitions(edge)
-        self.visited = None
         starts_frame = self.takes_beats(edge) and port.in_valid and port.in_first
         self._visit(edge, starts_frame and self._off_grid(edge))
 
         self._write_stores(edge)
-        self.history_lookup = None
+
+        # the error port comes first, so that a lookup sees the history entry as it stood
+        # before a first beat or a 64th beat of this edge changed it
         self._error_port(edge, port)
         self._input_port(edge, port)
 
@@ -571,18 +571,19 @@ class Fdeq:
             return
 
         buffer = pending[0]
-        self.visited = (buffer, slot)
         meta = self.buffers[buffer]
         for other in pending[1:]:
             self.visit_log.append((edge, slot, "waited", self.buffers[other].acceptance))
 
-        if self.slot_busy_until[slot] > edge:
-            self.note("update of slot %d deferred by one sweep" % slot)
-            self.visit_log.append((edge, slot, "deferred", meta.acceptance))
-            return
-
         entry = self.error_slots[buffer][slot]
         entry.written = False
+
+        # the new frame's slot 0 is written as the visit reads it, so the visit is dropped
+        if slot == 0 and any(write[0] == buffer and write[2] == 0
+                             for write in self.error_store_writes.get(edge, ())):
+            self.err_dropped += LANES
+            self.visit_log.append((edge, slot, "replaced", meta.acceptance))
+            return
 
         # the buffer ages already count a start at the previous edge, which the partitions
         # see only at the next one
@@ -612,7 +613,6 @@ class Fdeq:
             self.gradient_reads[update.read_edge(side)].append((update, side))
             self.gradient_writes[update.write_edge(side)].append((update, side))
         self.active_updates.append(update)
-        self.slot_busy_until[slot] = update.last_write_edge
         self.tap_latencies.append(update.last_write_edge - entry.error_edge)
         self.visit_log.append((edge, slot, "applied", meta.acceptance))
 
@@ -624,27 +624,25 @@ class Fdeq:
             self.stored_edges.setdefault(serial, {})[slot] = edge
 
         for buffer, acceptance, slot, errors, error_edge in self.error_store_writes.pop(edge, []):
-            held = self.held[buffer]
-            if slot == 0 and held is not None and held.acceptance == acceptance:
-                self._take_over(edge, buffer)
+            if slot == 0:
+                self._take_over(edge, buffer, acceptance)
             if self.buffers[buffer].acceptance != acceptance:
-                self.note("store write of slot %d lands in buffer %d held by another frame"
-                          % (slot, buffer))
-                continue
+                raise ModelError("store write of slot %d lands in buffer %d held by another frame"
+                                 % (slot, buffer))
             self.error_slots[buffer][slot] = ErrorSlot(True, edge, error_edge, errors)
 
-    def _take_over(self, edge, buffer):
-        if self.visited is not None and self.visited[0] == buffer:
-            self.note("buffer %d taken over on the visit of its pending slot %d"
-                      % (buffer, self.visited[1]))
+    def _take_over(self, edge, buffer, acceptance):
+        # Each accepted frame keeps its own held values, because a later frame can be
+        # accepted into the buffer before this frame's slot 0 reaches the store.
         old = self.buffers[buffer]
         for slot, entry in enumerate(self.error_slots[buffer]):
             if entry.written:
                 entry.written = False
                 self.err_dropped += LANES
                 self.visit_log.append((edge, slot, "replaced", old.acceptance))
-        self.buffers[buffer] = self.held[buffer]
-        self.held[buffer] = None
+        self.buffers[buffer] = self.held.pop(acceptance)
+        for earlier in [number for number in self.held if number < acceptance]:
+            del self.held[earlier]
 
     # error port
 
@@ -660,26 +658,17 @@ class Fdeq:
 
     def _start_error_frame(self, edge, number):
         entry = self.history[number % 8]
-        self.history_lookup = number % 8
-        since_release = edge - self.release_edge
         valid = self.adapt == 1 and entry.valid and entry.number == number
-        if valid and abs(since_release - BLACKOUT_CYCLES) <= BLACKOUT_MARGIN:
-            self.note("error frame starts at the end of the blackout")
-        if not valid or since_release < BLACKOUT_CYCLES:
+        if not valid or edge - self.first_taking_edge() < BLACKOUT_CYCLES:
             self.err_rejected += 1
             self.error_frame = ErrorFrame(number, False)
             return
 
         acceptance = self.err_accepted
         buffer = acceptance % 2
-        held = self.held[buffer]
-        if held is not None and any(write[:2] == (buffer, held.acceptance)
-                                    for writes in self.error_store_writes.values()
-                                    for write in writes):
-            self.note("buffer %d held again before the held frame's first store write" % buffer)
         age = (self.latest_frame[0] - number) % 16
-        self.held[buffer] = ErrorBuffer(number, entry.shift, acceptance % self.update_frames, age,
-                                        entry.serial, acceptance)
+        self.held[acceptance] = ErrorBuffer(number, entry.shift, acceptance % self.update_frames,
+                                            age, entry.serial, acceptance)
         self.err_accepted += 1
         self.error_frame = ErrorFrame(number, True, buffer, acceptance)
         self.acceptance_log[acceptance] = entry.serial
@@ -727,13 +716,9 @@ class Fdeq:
         self.next_frame_number = (number + 1) % 16
         self.frame_serial += 1
         shift = alignment_shift(exponent, self.ref_exp)
-        if self.history_lookup == number % 8:
-            self.note("error frame looks up history entry %d as frame %d starts"
-                      % (number % 8, number))
         self.history[number % 8] = HistoryEntry(number, shift, False, self.frame_serial)
-        for meta in self.buffers + self.held:
-            if meta is not None:
-                meta.age = min(MAX_AGE, meta.age + 1)
+        for meta in self.buffers + list(self.held.values()):
+            meta.age = min(MAX_AGE, meta.age + 1)
         self.starts_in_flight.append((edge, number, self.frame_serial, self._off_grid(edge)))
         self.latest_start = edge
         self.latest_frame = (number, self.frame_serial)
@@ -759,9 +744,6 @@ class Fdeq:
         frame.beats += 1
         if frame.beats == FRAME_BEATS:
             entry = self.history[frame.number % 8]
-            if self.history_lookup == frame.number % 8:
-                self.note("error frame looks up history entry %d as frame %d completes"
-                          % (frame.number % 8, frame.number))
             if entry.serial == frame.serial:
                 entry.valid = True
             self.frame_log[frame.serial][1] = True

@@ -140,6 +140,28 @@ def test_blackout_after_core_reset():
     assert not model.ambiguities
 
 
+def blackout_acceptances(third_edge_taken):
+    """Edges after the rise of rst_n of one-beat error frames for frame 0 that are accepted."""
+    model = Fdeq()
+    model.core_reset(third_edge_taken)
+    model.apb_write(CTRL, 0x51)
+    lines = [(int(edge % 64 == 3), int(319 <= edge <= 323), int(319 <= edge <= 323), 0)
+             for edge in range(330)]
+    accepted = []
+    for edge, line in enumerate(lines):
+        before = model.err_accepted
+        drive(model, [line])
+        if model.err_accepted > before:
+            accepted.append(edge + 1)
+    return accepted
+
+
+def test_blackout_ends_319_cycles_after_first_taking_edge():
+    # the 322nd edge after rst_n rises, or the 323rd when the third edge takes no beats
+    assert blackout_acceptances(True) == [322, 323, 324]
+    assert blackout_acceptances(False) == [323, 324]
+
+
 def frames_seen_after_reset(first_edge, third_edge_taken=False):
     model = Fdeq()
     model.core_reset(third_edge_taken)
@@ -237,6 +259,44 @@ def test_takeover_drops_pending_slots():
     assert model.err_dropped == (SLOTS - 6) * LANES
 
 
+def third_acceptance(start):
+    """Error frames for frame 1 with two beats at start, for frame 1 with one beat and for
+    frame 2, each on the next edge, so that the third is accepted into the first one's
+    buffer before the first one's slot 0 reaches the store at start + 4."""
+    model = adapting_model()
+    errors = [error_beats(start, 1, length=2), error_beats(start + 2, 1, length=1),
+              error_beats(start + 3, 2)]
+    traffic(model, 700, [64 * frame for frame in range(8)], errors)
+    return model
+
+
+def test_third_acceptance_takes_over_with_own_values():
+    # the first frame's slot 0 is written at 256 with its own group, term 0, and applied at
+    # 257 before the third frame takes the buffer over at 259 for term 2
+    model = third_acceptance(252)
+    assert outcomes(model, 0) == {"applied": [0]}
+    assert outcomes(model, 2) == {"applied": list(range(SLOTS))}
+    assert model.err_dropped == 0
+    for output in range(2):
+        for side in range(2):
+            once = expected_tap(0, side, output, identity_tap(0, output))
+            assert model.taps[tap_index(5, 0, 0, side, output)] == once
+            assert model.taps[tap_index(5, 0, 1, side, output)] == identity_tap(0, output)
+            assert model.taps[tap_index(5, 2, 0, side, output)] == expected_tap(2, side, output, (0, 0))
+
+
+def test_takeover_on_visit_of_slot_zero():
+    # the third frame's slot 0 write at 257 takes the buffer over on the visit of the first
+    # frame's slot 0, which is dropped and counted once, and waits for the visit at 321
+    model = third_acceptance(250)
+    assert outcomes(model, 0) == {"replaced": [0]}
+    assert outcomes(model, 2) == {"applied": list(range(SLOTS))}
+    assert [entry[0] for entry in model.visit_log if entry[3] == 2][:2] == [321, 323]
+    assert model.err_dropped == LANES
+    for side in range(2):
+        assert model.taps[tap_index(5, 0, 0, side, 0)] == identity_tap(0, 0)
+
+
 def late_frame_outcomes(delay):
     """Outcomes of an error frame for frame 0 that starts delay cycles after it."""
     model = adapting_model()
@@ -274,6 +334,19 @@ def stopped_input_outcomes(frames):
 def test_age_check_counts_stored_latest():
     assert stopped_input_outcomes(4) == {"applied": SLOTS}
     assert stopped_input_outcomes(5) == {"dropped": SLOTS}
+
+
+def test_history_lookup_before_edge():
+    # Frame 1 completes at 127 and entry 1 is rewritten by frame 9 at 576. A lookup on
+    # each of those edges sees the entry as it stood before, so the first is rejected and
+    # the second takes frame 1, whose age is 7 after the start on its edge.
+    model = adapting_model()
+    errors = [error_beats(127, 1, length=1), error_beats(128, 1, length=1),
+              error_beats(576, 1)]
+    traffic(model, 800, [64 * frame for frame in range(10)], errors)
+    assert model.err_rejected == 1
+    assert model.err_accepted == 2
+    assert outcomes(model, 1) == {"dropped": list(range(SLOTS))}
 
 
 def test_first_accepted_buffer_applied_first():
@@ -322,6 +395,60 @@ def test_off_grid_start_cancels_old_visits():
     assert cancelled == [(203, 5, "cancelled", 0)]
     assert visits[(0, 5)] == (214, "applied")
     assert visits[(1, 0)] == (268, "applied")
+
+
+def revisit_after_off_grid_start(update_frames):
+    """Slot 1 of one tap group, updated at 259 on the grid of 0 and again at 263 on the
+    grid of a frame that starts at 260.
+
+    The error frame for frame 1 at 251 - U writes slots 0 and 1 and is cut by U - 1
+    one-beat frames, so the error frame for frame 2 at 256 is accepted U later and
+    updates the same group. Its slot 0 takes the buffer over at 260, after slot 1 of the
+    first frame was visited at 259, and its slot 1 is written at 262.
+    """
+    model = Fdeq(update_frames)
+    model.apb_write(CTRL, 0x02)
+    model.apb_write(CTRL, 0x01)
+    first = 251 - update_frames
+    errors = [error_beats(first, 1, length=4)]
+    errors += [error_beats(first + 4 + beat, 1, length=1) for beat in range(update_frames - 1)]
+    errors += [error_beats(256, 2)]
+    frames = [0, 64, 128, 192, 260, 324, 388, 452]
+    inputs = {start + beat for start in frames for beat in range(64)} | {256, 257, 258, 259}
+    starts = set(frames) | {256}
+    error_lines = {}
+    for number, edges in errors:
+        for beat, edge in enumerate(edges):
+            error_lines[edge] = (int(beat == 0), number if beat == 0 else 0)
+    data = pack_lanes([SAMPLE] * LANES)
+    error = pack_lanes([ERROR] * LANES)
+    while model.edge < 300:
+        edge = model.edge
+        first_beat, number = error_lines.get(edge, (0, 0))
+        model.step(PortInputs(int(edge in inputs), int(edge in starts), 0, data,
+                              int(edge in error_lines), first_beat, number, error))
+    assert not model.ambiguities, model.ambiguities
+    return model
+
+
+def test_revisit_takes_taps_after_previous_write():
+    # The second update reads side 0 at 266 and side 1 at 267, after the first one wrote
+    # them at 265 and 266, so the tap takes both deltas. With U = 8 the single side is
+    # written at 266, the edge of the second read, which returns the written word.
+    for update_frames in (2, 4, 8):
+        model = revisit_after_off_grid_start(update_frames)
+        slot_one = [(edge, outcome, owner) for edge, slot, outcome, owner in model.visit_log
+                    if slot == 1]
+        assert slot_one == [(259, "applied", 0), (263, "applied", update_frames)]
+        for term, side in group_taps(0, update_frames):
+            for output in range(2):
+                start = identity_tap(term, output)
+                once = expected_tap(term, side, output, start)
+                twice = expected_tap(term, side, output, once)
+                index = tap_index(3, term, 1, side, output)
+                writes = [(edge, value) for edge, tap, value in model.tap_log if tap == index]
+                assert [value for _, value in writes] == [once, twice]
+                assert model.taps[index] == twice != once
 
 
 def test_partitions_see_frame_two_edges_late():

@@ -190,7 +190,6 @@ module fdeq_tb;
   bit          error_traffic;
   int          slots_applied;
   int          slots_dropped;
-  int          slots_deferred;
   int          slots_double;
   int          slots_replaced;
   int          visits_cancelled;
@@ -386,6 +385,12 @@ module fdeq_tb;
     tap_index_known = 1'b0;
   endtask
 
+  // The blackout ends 319 cycles after the first edge that takes beats. rst_n rises between
+  // edges in these runs, so that is the third edge after the rise, or the first in scan mode.
+  function automatic bit blackout_over();
+    return release_edges >= (test_mode ? 1 : 3) + BLACKOUT_CYCLES - 1;
+  endfunction
+
   // error stream at one edge
   task automatic track_error(longint t);
     bit take;
@@ -399,7 +404,7 @@ module fdeq_tb;
         err_number = err_frame;
         energy_sum = 0;
         entry = int'(err_frame[2:0]);
-        err_accepted = cfg_adapt && release_edges >= BLACKOUT_CYCLES && history_valid_before[entry] &&
+        err_accepted = cfg_adapt && blackout_over() && history_valid_before[entry] &&
                        history_number_before[entry] == err_frame;
         if (err_accepted) begin
           err_buffer = next_buffer;
@@ -559,10 +564,17 @@ module fdeq_tb;
     end else begin
       buffer = ready[0] ? 0 : 1;
     end
-    if (t < last_update[slot] + 7) begin
-      slots_deferred++;
-      return;
-    end
+
+    // a new frame's slot 0 written into the buffer on this edge overwrites the slot as it
+    // is read, so the visit is dropped and counted
+    if (slot == 0)
+      for (int index = 0; index < write_edge_queue.size() && write_edge_queue[index] <= t; index++)
+        if (write_slot_queue[index] == 0 && int'(write_buffer_queue[index]) == buffer) begin
+          slots_replaced++;
+          count_dropped += 8;
+          pending[buffer][slot] = 1'b0;
+          return;
+        end
 
     // age check against frame F as the partitions see it
     owner = buffer_owner[buffer];
@@ -1176,8 +1188,8 @@ module fdeq_tb;
     end
     $display("bench: %0d lines compared, %0d output beats predicted, %0d bin pairs timed, %0d apb accesses",
              lines_compared, beats_compared, out_pairs, apb_accesses);
-    $display("bench: error slots %0d applied, %0d dropped by age, %0d replaced at a takeover, %0d deferred",
-             slots_applied, slots_dropped, slots_replaced, slots_deferred);
+    $display("bench: error slots %0d applied, %0d dropped by age, %0d replaced at a takeover",
+             slots_applied, slots_dropped, slots_replaced);
     if (slots_double > 0)
       $display("bench: %0d visits found both buffers of a slot pending", slots_double);
     if (visits_cancelled > 0)
@@ -1813,7 +1825,6 @@ module fdeq_tb;
     error_traffic = 1'b0;
     slots_applied = 0;
     slots_dropped = 0;
-    slots_deferred = 0;
     slots_double = 0;
     slots_replaced = 0;
     visits_cancelled = 0;
