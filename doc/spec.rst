@@ -255,7 +255,7 @@ still be applied. For every slot to be applied, the second beat of slot s of err
 be sampled by edge T+2s+253, where T sampled the first beat of input frame n, which is a start
 within 252 cycles for an error frame without pauses. This holds under continuous input. While
 input pauses the age does not rise, and later slots are still applied. Later slots are dropped and counted. The
-320-cycle blackout after a core reset is longer than that, so no error frame from before the
+blackout after a core reset (Error-frame acceptance) is longer than that, so no error frame from before the
 reset can meet a new history entry.
 
 Tap access
