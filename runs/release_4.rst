@@ -6,7 +6,7 @@ points at an empty folder. It started at 22:32 UTC on 27 December 2026. Commit 3
 testbench and sign-off configurations that release-3's sign-off runs were judged with (00174a8,
 38fdd99, bbe414a), and the load ranges of the views' inputs (runs/views_2.rst). Every step ran
 once, from the clone as it was cloned. At this record's commit the release-bar run of
-``fdeq_eco`` and the project's checks were still running.
+``fdeq_eco``, the last step, was still running.
 
 Every database that the flow wrote has the checksum of release-3's (``md5sum`` of
 ``6_final.odb`` and ``7_eco.odb`` of both levels), since the stages repeat exactly at 12 threads
@@ -64,6 +64,7 @@ Stages and steps
    02:23:28 checks started
    02:39:57 views-eco ended with status 0
    03:07:32 sign-fdeq ended with status 0
+   03:31:17 checks ended with status 0
 
 As in release-3, the top's synthesis ran a second time at the start of ``make fdeq-final``, once
 the partition's views had entered its fingerprint, and wrote the same netlist, so no later stage
@@ -106,7 +107,12 @@ The sign-off command's own figures of the recorded runs, the same as in release-
 Project checks and views
 ------------------------
 
-``make signoff-checks`` (the step ``checks``) ended with status running.
+``make signoff-checks`` (the step ``checks``) ended with status 0: scan shift through both
+chains of the partition and all 19 of the top on the final and ECO netlists, the four-state reset
+simulation of both levels, flat timing across the hierarchy in both modes (final: setup +5.9 ps
+at SS, hold +6.4 ps at FF; ECO: +8.8 ps and +4.8 ps), the floorplan check of both levels with the
+partition's utilization reported as a listed miss (59.0%), and the cell report and cell kinds of
+both final databases.
 
 Both sets of hand-off views read back 43 of 43 items:
 

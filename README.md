@@ -13,10 +13,10 @@ ECO at each level.
 
 ## Targets and results
 
-Sign-off figures are the `signoff` command's own from the recorded runs of release-3
-(runs/release_3.rst) on the RTL with the tap bank's copy of word 0: `make signoff` of commit
-6973264, with the sign-off runs judged from the clone brought forward to 00174a8, 38fdd99 and
-bbe414a (testbench and sign-off configurations only). `fdeq_part` and `fdeq` are on the original
+Sign-off figures are the `signoff` command's own from the recorded runs of release-4
+(runs/release_4.rst) on the RTL with the tap bank's copy of word 0: `make signoff` of commit
+3f96442, whose steps all passed, the last still running at this commit. Its databases and figures are those of release-3
+(runs/release_3.rst), bit for bit. `fdeq_part` and `fdeq` are on the original
 kit, `fdeq_part_eco` and `fdeq_eco` on the updated kit. Cell counts and shares come from
 `scripts/cell_report.py` on the same databases. runs/ holds the run table and each record.
 
@@ -55,11 +55,17 @@ RTL before the mend) was not read from release-3's reports.
 ## Status
 
 The RTL with the tap bank's copy of word 0 (commits ce86110 and ef05abc) has been laid out at
-both levels and through both ECOs by release-3 (runs/release_3.rst), `make signoff THREADS=12` of
-commit 6973264 in a fresh clone with an empty build folder, started at 16:47 UTC on 27 December
-2026. The recorded sign-off runs of all four configurations are SIGNOFF PASS on its databases
-(28, 29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`), and so are
-the runs with the release bars (29, 30, 30 and 31).
+both levels and through both ECOs, and `make signoff THREADS=12` of commit 3f96442 ran in a
+fresh clone with an empty build folder (release-4, runs/release_4.rst, started at 22:32 UTC on
+27 December 2026). Its recorded sign-off runs of all four configurations are SIGNOFF PASS (28,
+29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`), and so are the
+runs with the release bars of the first three (29, 30 and 30). The release-bar run of `fdeq_eco`,
+the last step, was still running at this commit (on release-3's identical databases it passed
+with 31 checks). The project's checks
+(`make signoff-checks`) passed on the same databases: scan shift through every chain, the reset
+simulations, flat timing (final: setup +5.9 ps at SS, hold +6.4 ps at FF; ECO: +8.8 ps and
++4.8 ps), the floorplan check with the partition's utilization as a listed miss, and the cell
+reports. Both sets of hand-off views read back 43 of 43 items.
 
 The mend: with a beat on every edge the filter read every tap macro on every edge, so a tap read
 of a word at a slot that no frame reached never got the read port and held `pready` low. The tap
@@ -72,34 +78,23 @@ partition's synthesized 4,910 um2 inside the frozen outline (utilization below a
 items). The routed partition then missed setup by 3.5 ps (release-2, runs/release_2.rst), and a
 closing stage of flavour swaps in the partition's flow (6973264) took it to +5.7 ps.
 
-Two of release-3's own sign-off runs failed on inputs that later commits mend, and were run again
-on the same databases from the clone brought forward (testbench and sign-off configurations
-only): the partition's run judged a testbench that missed partition mutant 6 (25 of 30), and the
-partition ECO's frozen-placement check did not allow the move of a resized `rebufferN` buffer.
-The top ECO's first run failed the same check because its list named two kinds of cell that this
-ECO left alone, and its second run was stopped because its IR check reads the partition ECO's
-report from a folder that the stopped first run had left without one. `make signoff` therefore did
-not pass in one piece. The project's checks (`make signoff-checks`) passed: scan shift through every
-chain, the reset simulations, flat timing (final: setup +5.9 ps at SS, hold +6.4 ps at FF; ECO:
-+8.8 ps and +4.8 ps), the floorplan check with the partition's utilization as a listed miss, and
-the cell reports. The hand-off views of the ECO set read back 43 of 43 items; those of the final set
-43 less one, since the worst input port setup at SS through the views' Liberty lies 3.20 ps from
-the database (err_data[85], limit 3 ps).
+release-3 (runs/release_3.rst) built the same databases from 6973264, but three of its own
+sign-off runs judged a testbench or a frozen-placement list that later commits mend, and its
+final views missed their read-back by 0.2 ps, because the views' Liberty gave each input the
+larger end of its load alone (runs/views_2.rst). 3f96442 holds those mends and the views' load
+ranges.
 
-The block is not released yet. release-1 (runs/release_1.rst) was stopped before its top-level
-release-bar runs, on the RTL before the mend. Release 1.0 waits for one `make signoff` that passes
-in one piece on the mended RTL.
+The testbench, the reference model and the case `cut` changed after 3f96442, when the documents
+took the design's outcomes for situations that they had left open (specification, Gradient
+schedule and Error-frame acceptance; interface, Collisions and ordering). `make ci` of the
+changed testbench passed. The sign-off runs above judged the earlier testbench, and the block
+has not been named release 1.0.
 
 ## Open items
 
-- Release 1.0 needs one `make signoff THREADS=12` that passes in one piece, from a commit at or
-  after this one in a fresh clone with an empty build folder, recorded as a run.
-- The final set of hand-off views of release-3 missed its read-back by 0.2 ps (3.20 ps against
-  3 ps at `err_data[85]`, SS input setup), because the views' Liberty gave each input the larger
-  end of its load alone, so the capturing `clk` was timed 2 ps late through the checker's driving
-  cell. The views now carry each input's load as a range; views-final on release-3's databases
-  then read back 43 of 43 (within 1.33 ps, runs/views_2.rst). The release run has yet to show it
-  on its own views.
+- Release 1.0 is not named. The sign-off runs of release-4 judged the testbench of 3f96442,
+  before the testbench and model took the defined collision outcomes, and the partition's
+  sign-off of the current testbench has not been run.
 - The partition's utilization misses its 54% target: the copy of word 0 fills the frozen core to
   55.9% at floorplan and 59.0% at placement. The frozen outline (9,640 um2 at most) leaves no
   room to restore it, and the copy cannot be smaller without losing the read bound after a
