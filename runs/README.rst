@@ -414,10 +414,9 @@ overflow, DRC the detailed router's count.
    * - release-4
      - both
      - ``make signoff`` of 3f96442 (release-3's flow with the mended testbench, frozen lists and
-       the views' load ranges): every database as in release-3, all four configurations
-       SIGNOFF PASS in the recorded runs and the first three in the release-bar runs, project
-       checks pass, views 43 of 43 in both sets; fdeq_eco's release-bar run still running at
-       this record's commit
+       the views' load ranges), passed in one piece: every database as in release-3, all four
+       configurations SIGNOFF PASS in the recorded and release-bar runs, project checks pass,
+       views 43 of 43 in both sets
      - +5.7 (partition), +17.0 (top)
      - 0
      - 10.6 (partition), 10.0 (top)

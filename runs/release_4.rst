@@ -1,12 +1,12 @@
-Release run of 3f96442
-======================
+Release run in one piece
+========================
 
 release-4 runs ``make signoff THREADS=12`` of commit 3f96442 in a fresh clone whose ``build``
-points at an empty folder. It started at 22:32 UTC on 27 December 2026. Commit 3f96442 holds the RTL, flow and constraints of release-3 (6973264), the
+points at an empty folder. It started at 22:32 UTC on 27 December 2026 and ended at 03:57 on
+28 December. Commit 3f96442 holds the RTL, flow and constraints of release-3 (6973264), the
 testbench and sign-off configurations that release-3's sign-off runs were judged with (00174a8,
 38fdd99, bbe414a), and the load ranges of the views' inputs (runs/views_2.rst). Every step ran
-once, from the clone as it was cloned. At this record's commit the release-bar run of
-``fdeq_eco``, the last step, was still running.
+once, from the clone as it was cloned, and the target ended with status 0.
 
 Every database that the flow wrote has the checksum of release-3's (``md5sum`` of
 ``6_final.odb`` and ``7_eco.odb`` of both levels), since the stages repeat exactly at 12 threads
@@ -65,6 +65,7 @@ Stages and steps
    02:39:57 views-eco ended with status 0
    03:07:32 sign-fdeq ended with status 0
    03:31:17 checks ended with status 0
+   03:57:11 sign-fdeq_eco ended with status 0
 
 As in release-3, the top's synthesis ran a second time at the start of ``make fdeq-final``, once
 the partition's views had entered its fingerprint, and wrote the same netlist, so no later stage
@@ -84,7 +85,7 @@ came out identical to release-3's.
    fdeq_part       PASS fdeq_part: 28 passed       PASS fdeq_part: 29 passed
    fdeq_part_eco   PASS fdeq_part_eco: 29 passed   PASS fdeq_part_eco: 30 passed
    fdeq            PASS fdeq: 29 passed            PASS fdeq: 30 passed
-   fdeq_eco        PASS fdeq_eco: 30 passed        running
+   fdeq_eco        PASS fdeq_eco: 30 passed        PASS fdeq_eco: 31 passed
 
 The sign-off command's own figures of the recorded runs, the same as in release-3:
 

@@ -15,7 +15,7 @@ ECO at each level.
 
 Sign-off figures are the `signoff` command's own from the recorded runs of release-4
 (runs/release_4.rst) on the RTL with the tap bank's copy of word 0: `make signoff` of commit
-3f96442, whose steps all passed, the last still running at this commit. Its databases and figures are those of release-3
+3f96442, which passed in one piece (status 0). Its databases and figures are those of release-3
 (runs/release_3.rst), bit for bit. `fdeq_part` and `fdeq` are on the original
 kit, `fdeq_part_eco` and `fdeq_eco` on the updated kit. Cell counts and shares come from
 `scripts/cell_report.py` on the same databases. runs/ holds the run table and each record.
@@ -55,13 +55,11 @@ RTL before the mend) was not read from release-3's reports.
 ## Status
 
 The RTL with the tap bank's copy of word 0 (commits ce86110 and ef05abc) has been laid out at
-both levels and through both ECOs, and `make signoff THREADS=12` of commit 3f96442 ran in a
-fresh clone with an empty build folder (release-4, runs/release_4.rst, started at 22:32 UTC on
-27 December 2026). Its recorded sign-off runs of all four configurations are SIGNOFF PASS (28,
-29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`), and so are the
-runs with the release bars of the first three (29, 30 and 30). The release-bar run of `fdeq_eco`,
-the last step, was still running at this commit (on release-3's identical databases it passed
-with 31 checks). The project's checks
+both levels and through both ECOs, and `make signoff THREADS=12` of commit 3f96442 passed in one
+piece in a fresh clone with an empty build folder (release-4, runs/release_4.rst, 22:32 to
+03:57 UTC on 27 and 28 December 2026). Its recorded sign-off runs of all four configurations are
+SIGNOFF PASS (28, 29, 29 and 30 checks for `fdeq_part`, `fdeq_part_eco`, `fdeq` and `fdeq_eco`),
+and so are the runs with the release bars (29, 30, 30 and 31). The project's checks
 (`make signoff-checks`) passed on the same databases: scan shift through every chain, the reset
 simulations, flat timing (final: setup +5.9 ps at SS, hold +6.4 ps at FF; ECO: +8.8 ps and
 +4.8 ps), the floorplan check with the partition's utilization as a listed miss, and the cell
