@@ -360,7 +360,8 @@ port registers sampled at edge t.
    * - ``cfg_step``
      - in
      - 4
-     - step m. Each update takes the step as it stands at its visit
+     - step m. An update takes ``cfg_step`` as sampled at the edge before its visit (edge v-1 for
+       a visit at edge v, counted as in the Specification's Gradient schedule)
    * - ``tap_valid``, ``tap_write``
      - in
      - 1
@@ -369,7 +370,8 @@ port registers sampled at edge t.
      - in
      - 1
      - one cycle to start the 64-cycle identity preset of the tap bank. A tap request during the
-       preset is served after it
+       preset is served after it. Another ``tap_preset`` while the preset runs is not allowed (the
+       top never sends one)
    * - ``tap_index``
      - in
      - 9

@@ -40,7 +40,7 @@ kit, `fdeq_part_eco` and `fdeq_eco` on the updated kit. Cell counts and shares c
 | instances changed by the ECO | 5% | | | 2.12% | 0.75% |
 | banned cells after the ECO | 0 | | | 0 | 0 |
 | bin-pair latency, last beat in to last beat out | 12 cycles | | 10 | | |
-| error value to its taps | 76 cycles | | 74 at most, for error frames that are not cut | | |
+| error value to its taps | 76 cycles | | 74 at most, for input frames on the grid and error frames that are not cut | | |
 | output frame spacing at full rate | 64 cycles | | 64 | | |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 17 of 20 | 26 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | coverage, lines and branches | 90% | 98.9%, 98.6% | 98.8%, 98.3% | 98.9%, 98.6% | 98.8%, 98.3% |
