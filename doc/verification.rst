@@ -96,8 +96,8 @@ included.
 Self-tests
 ~~~~~~~~~~
 
-``model/test_model.py`` checks the model against values worked out by hand and ends with the line
-``N passed, N failed``.
+``model/test_model.py`` checks the model against values worked out by hand, and the generator's
+masking of outputs on one small case, and ends with the line ``N passed, N failed``.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,9 @@ Self-tests
    * - ``test_blackout_after_core_reset``, ``test_third_edge_after_reset``,
        ``test_blackout_ends_319_cycles_after_first_taking_edge``
      - beats after a core reset, and the blackout to the edge with the third edge taken or not
+   * - ``test_lone_write_masks_only_reads_between_its_landings``
+     - the generator masks only the output beat of a filter read that falls between the
+       first and last landing of a tap write that no update meets
 
 Case files
 ----------
@@ -529,11 +532,20 @@ idle with no slot pending at the end, the drain must be at least 100 lines, ``ER
 equal 8 for each dropped or replaced slot, and the tap latency must stay within 76 cycles. For
 every error frame whose input frame and the four after it are whole and contiguous, each slot
 must be applied exactly when its second beat comes by edge T+2s+253, unless it was replaced or
-waited for the other buffer. For the case ``apb`` the generator tries each tap write at each of
-250 landing edges, with the earlier write landed, and requires exactly two final values. The
-writes are in different partitions. Every combination of their early and late landings is then
-run, each tap must end with the value of its own write's landing, and every output that differs
-between the runs must be masked.
+waited for the other buffer.
+
+A tap write during traffic can land on any line from its start line to the line before the next
+access starts, and on 250 lines at most, because the testbench starts an access only after the one
+before it has completed. Every case is run with each write landing on its start line. A write whose
+tap nothing else writes from its start line to seven lines after its last landing, so that no
+update reads the tap while the write can land, is run once more landing on its last line. Both runs
+must end with the same taps, and only the outputs that differ between them are masked. Each of
+these must come from a filter read of the written word between the two landings. Every other write
+is tried on each line on which it can land, with the earlier writes landed, and must give exactly
+two final values. Such writes need a partition of their own. Every combination of their early and
+late landings is then run, each tap must end with the value of its own write's landing, and every
+output of the written slot and side from the write's start line on is masked. An output that
+differs between any run and the first must be masked.
 
 Regenerating and checking
 -------------------------

@@ -315,7 +315,16 @@ def fork(model):
     return twin
 
 
-def landing_outcomes(base, case, start, index):
+def landing_window(case, start):
+    """Lines after its start line on which a tap write can be requested.
+
+    The testbench starts the next access only once the write has completed.
+    """
+    later = [entry[1] for entry in case.during if entry[1] > start]
+    return min([LANDING_WINDOW] + [line - start - 1 for line in later])
+
+
+def landing_outcomes(base, case, start, index, window):
     """Final value of the tap for a write requested on each line of the window.
 
     Every trial runs until the write has landed and the update of the word that was
@@ -325,14 +334,14 @@ def landing_outcomes(base, case, start, index):
     if base.tap_requests:
         raise ValueError("%s: tap write at line %d meets an earlier one" % (case.name, start))
     nominal = fork(base)
-    advance(nominal, case, start + LANDING_WINDOW + 100)
+    advance(nominal, case, start + window + 100)
     word_writes = [edge for edge, tap, _ in nominal.tap_log if tap == index]
     settled = word_writes[0] + 1
     next_read = word_writes[1] - TAP_WRITE_LAG + 3 if len(word_writes) > 1 else None
 
     chain = fork(base)
     outcomes = {}
-    for delay in range(LANDING_WINDOW + 1):
+    for delay in range(window + 1):
         advance(chain, case, start + delay)
         trial = fork(chain)
         while trial.tap_requests or trial.edge <= max(start + delay, settled):
@@ -361,53 +370,120 @@ def simulate(case):
         outputs = advance(model, case, length, reads=reads)
         check_idle(case, model, length)
         return [model], [expect_hex(output) for output in outputs], {}, reads
-    partitions = [split_tap_index(entry[2])[0] for entry in writes]
-    if len(set(partitions)) != len(partitions):
-        raise ValueError("%s: two tap writes during traffic in one partition" % case.name)
-
-    # two outcomes of each write, found with the earlier writes landed early
+    # Every write lands on its first line in the early run. A write that lands alone, with
+    # no other write reaching its tap while it can land, is run once more landing on its
+    # last line, and only the outputs that differ from the early run depend on it. Any
+    # other write has its two outcomes found landing by landing, and they are combined.
     first = writes[0][1]
     base = setup_model(case)
     prefix = advance(base, case, first, reads=reads)
+    early = {start: 0 for _, start, _, _ in writes}
+    model = copy.deepcopy(base)
+    run = []
+    snapshots = {}
+    for _, start, _, _ in writes:
+        run += advance(model, case, start, early, reads)
+        snapshots[start] = (copy.deepcopy(model), len(run))
+    run += advance(model, case, length, early, reads)
+    check_idle(case, model, length)
+    models = [model]
+    runs = [run]
+
+    alone = []
     choices = ({}, {})
-    walker = copy.deepcopy(base)
-    for _, start, index, _ in writes:
-        advance(walker, case, start, choices[0])
-        found = landing_outcomes(walker, case, start, index)
+    for _, start, index, value in writes:
+        snapshot, done = snapshots[start]
+        window = landing_window(case, start)
+        landings = None
+        if not other_writes(model, index, value, start, start + window + TAP_WRITE_LAG + 1):
+            late = copy.deepcopy(snapshot)
+            delays = dict(early)
+            delays[start] = window
+            late_run = run[:done] + advance(late, case, length, delays, reads)
+            landings = landings_alone(model, late, start, index, value)
+        if landings:
+            check_idle(case, late, length)
+            alone.append((start, index, late_run, landings))
+            models.append(late)
+            runs.append(late_run)
+            continue
+        found = landing_outcomes(snapshot, case, start, index, window)
         if len(found) != 2:
             raise ValueError("%s: %d outcomes of the tap write at line %d" % (case.name, len(found), start))
         choices[0][start], choices[1][start] = sorted(found.values())
 
-    # Every combination of early and late landings is run. The writes are in different
-    # partitions, so each tap must end by its own write's landing alone.
-    models = []
-    runs = []
+    # The combined writes are in different partitions, so each tap must end by its own
+    # write's landing alone.
+    combined = [entry for entry in writes if entry[1] in choices[0]]
+    partitions = [split_tap_index(entry[2])[0] for entry in writes]
+    for _, _, index, _ in combined:
+        if partitions.count(split_tap_index(index)[0]) > 1:
+            raise ValueError("%s: another tap write during traffic in partition %d"
+                             % (case.name, split_tap_index(index)[0]))
     either = {}
-    for pattern in itertools.product((0, 1), repeat=len(writes)):
-        choice = {start: choices[late][start] for (_, start, _, _), late in zip(writes, pattern)}
-        model = copy.deepcopy(base)
-        runs.append(advance(model, case, length, choice, reads))
-        check_idle(case, model, length)
-        models.append(model)
-        for (_, _, index, _), late in zip(writes, pattern):
-            either.setdefault(index, (set(), set()))[late].add(model.taps[index])
-    for index, (early, late) in either.items():
-        if len(early) != 1 or len(late) != 1 or early == late:
+    for pattern in itertools.product((0, 1), repeat=len(combined)):
+        if not any(pattern):
+            combination = model
+        else:
+            choice = dict(early)
+            choice.update({start: choices[late][start] for (_, start, _, _), late in zip(combined, pattern)})
+            combination = copy.deepcopy(base)
+            runs.append(advance(combination, case, length, choice, reads))
+            check_idle(case, combination, length)
+            models.append(combination)
+        for (_, _, index, _), late in zip(combined, pattern):
+            either.setdefault(index, (set(), set()))[late].add(combination.taps[index])
+    for index, (early_taps, late_taps) in either.items():
+        if len(early_taps) != 1 or len(late_taps) != 1 or early_taps == late_taps:
             raise ValueError("%s: tap %d does not end by its own write" % (case.name, index))
-        either[index] = (pack_tap(early.pop()), pack_tap(late.pop()))
+        either[index] = (pack_tap(early_taps.pop()), pack_tap(late_taps.pop()))
 
     masked = set()
-    for _, start, index, _ in writes:
+    for _, start, index, _ in combined:
         _, _, slot, side, _ = split_tap_index(index)
-        masked |= {line for edge, read_slot, read_side, line in models[0].filter_log
+        masked |= {line for edge, read_slot, read_side, line in model.filter_log
                    if edge >= start and (read_slot, read_side) == (slot, side)}
+    for start, index, late_run, landings in alone:
+        masked |= dependent_lines(case, model, (run, late_run), first, start, index, landings)
     expect = []
     for line in range(length):
-        early = prefix[line] if line < first else runs[0][line - first]
-        if line not in masked and any(run[line - first] != early for run in runs if line >= first):
+        early_output = prefix[line] if line < first else run[line - first]
+        if line not in masked and any(other[line - first] != early_output for other in runs if line >= first):
             raise ValueError("%s: unmasked output differs on line %d" % (case.name, line))
-        expect.append(expect_hex(early, line in masked and early.out_valid))
+        expect.append(expect_hex(early_output, line in masked and early_output.out_valid))
     return models, expect, either, reads
+
+
+def other_writes(model, index, value, start, last):
+    return any(tap == index and start <= edge <= last and pack_tap(tap_value) != value
+               for edge, tap, tap_value in model.tap_log)
+
+
+def landings_alone(early, late, start, index, value):
+    """Landing edges of a write in the early and the late run, or None unless no other
+    write reaches its tap until every update that could read it has been written, and
+    both runs end with the same taps."""
+    if early.taps != late.taps:
+        return None
+    landings = [next(edge for edge, tap, tap_value in model.tap_log
+                     if tap == index and edge >= start and pack_tap(tap_value) == value)
+                for model in (early, late)]
+    last = landings[1] + TAP_WRITE_LAG + 1
+    if any(other_writes(model, index, value, start, last) for model in (early, late)):
+        return None
+    return landings
+
+
+def dependent_lines(case, model, runs, first, start, index, landings):
+    """Output lines that differ between the earliest and the latest landing of a write
+    that lands alone. Each must be a filter read of its word between the landings."""
+    _, _, slot, side, _ = split_tap_index(index)
+    reads = {line for edge, read_slot, read_side, line in model.filter_log
+             if landings[0] <= edge < landings[1] and (read_slot, read_side) == (slot, side)}
+    lines = {first + number for number, (one, other) in enumerate(zip(*runs)) if one != other}
+    if lines - reads:
+        raise ValueError("%s: tap write at line %d changes line %d" % (case.name, start, min(lines - reads)))
+    return lines
 
 
 def render_setup(case, length):
@@ -425,7 +501,7 @@ def render_setup(case, length):
 
 def render_during(case, models, reads):
     lines = []
-    for kind, start, index, value in case.during:
+    for kind, start, index, value in sorted(case.during, key=lambda entry: entry[1]):
         lines.append(word(KIND_START_LINE, 0, start))
         if kind == "write":
             lines.append(word(KIND_DURING_TAP_WRITE, index, value))

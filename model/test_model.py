@@ -1,6 +1,7 @@
 import sys
 import traceback
 
+import gen_cases
 from fdeq_model import (CTRL, LANES, SLOTS, Fdeq, PortInputs, UNITY_TAP, filter_side,
                         gradient_delta, group_taps, identity_tap, pack_lanes, pack_tap, rshift,
                         sat10, sat16, split_tap_index, tap_index, updated_tap)
@@ -534,6 +535,24 @@ def test_preset_cancels_update_in_flight():
                     assert tap == identity_tap(0, output)
         updated = model.taps[tap_index(partition, 1, 0, 0, 1)]
         assert updated == expected_tap(1, 0, 1, identity_tap(1, 1))
+
+
+def test_lone_write_masks_only_reads_between_its_landings():
+    # Adaptation is off, so no update meets either write. The first write's window ends at
+    # line 99, between the filter's reads of word 0 at 68 and 132, and the second's at 139,
+    # after the read at 132, whose output beat on line 138 is the only one masked.
+    case = gen_cases.Case("lone writes", 1)
+    case.preset()
+    for start in range(0, 320, 64):
+        case.input_frame(start, 0)
+    case.during_write(74, tap_index(1, 0, 0, 0, 1), (-2200, 2900))
+    case.during_read(100, tap_index(1, 0, 0, 1, 0))
+    case.during_write(126, tap_index(2, 1, 0, 0, 0), (1900, -2600))
+    case.during_read(140, tap_index(2, 1, 0, 0, 1))
+    _, expect, either, _ = gen_cases.simulate(case)
+    masked = [line for line, word in enumerate(expect) if int(word, 16) >> 326 & 1]
+    assert masked == [138]
+    assert not either
 
 
 def main():
