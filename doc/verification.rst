@@ -246,11 +246,12 @@ These three files share one word format and are performed in order up to a word 
      - tap read of the tap at the address, expecting the data
 
 Setup starts after reset and at least 320 ``clk`` cycles after its release. Every case begins with
-a preset, so every tap is known before traffic. The checks run after the last stimulus line.
-Kinds 7 and 8 cover a tap whose final value depends on whether a tap write during traffic landed
-before or after a gradient update read the word. A kind 11 read names a tap that no update
-touches around that time. Register reads of ``TAP_DATA`` advance ``TAP_INDEX``, so the order of the
-checks matters.
+a preset, so every tap is known before traffic. The checks run after the last stimulus line. Kinds
+7 and 8 cover a tap whose final value depends on whether a tap write during traffic landed before
+or after a gradient update read the word. A kind 11 read names a tap that no update writes in the
+160 lines from its start, and the testbench fails a tap access during traffic that takes more than
+80 ``clk`` and 7 ``pclk`` cycles, 154 lines at a 10 ns ``pclk``. Register reads of ``TAP_DATA``
+advance ``TAP_INDEX``, so the order of the checks matters.
 
 Stimulus and expected outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,8 +407,8 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
        both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
    * - ``apb``
-     - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and two tap reads of
-       stable taps during traffic. The error frame for frame 13 pauses before slot 16 and is
+     - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and tap reads of stable
+       taps during traffic. The error frame for frame 13 pauses before slot 16 and is
        cut after it by the frame for 14, which starts at beat 60 of frame 16. Both buffers are
        pending at the visit of slot 16 at 1121, so frame 14 updates term 2 of every slot but
        16 in that sweep. A tap write of word 34 of term 2 that arrives while slots 0 to 15 are
@@ -419,7 +420,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        tap write, to the y tap of that word in partition 0, starts at 1626 and lands before
        the read or after it, and is checked the same way. In the testbench it lands at 1640,
        the second edge of the update's cancel window, where the first write lands on the
-       first.
+       first. The sweeps from 192, 512, 896 and 1728 update terms 0, 1, 3 and 2, and after
+       each partition 1 writes the y tap of the term's word 0. The write waits for the free
+       edge at the end of the sweep, three edges after the next frame has read word 0, and a
+       read of word 1 of the term follows in that frame. The read waits for the next first
+       beat and steals its edge, so the filter takes word 0 from the tap bank's copy, and that
+       frame's output beat of slot 0 is compared with the written tap.
    * - ``cutreads``
      - Adaptation off, a preset, and input frames cut by the next first beat with no idle edge
        between them: 45 frames of 20 beats, which reach slots 0 to 9, then 15 frames of 62 beats,
@@ -624,12 +630,12 @@ ports would show it.
        ``forward_source[macro] <= FROM_UPDATE`` (``u_part_1``). Pin A is the else branch, the
        tap access unit's code, so a tap write is recorded as the preset. A run with
        ``FROM_UPDATE`` itself changed to 3 in ``u_part_1`` fails in ``cut`` and ``gridreads``.
-     - Survivor. A tap write never meets a read of its own word, so only the copy of word 0 takes
-       this source, and it then takes the identity instead of the written tap. That shows only
-       in the frame in which a tap read steals the edge after a tap write of word 0 and before
-       the filter reads word 0 again. The model does not know the edge at which a tap write
-       lands, so the testbench compares no output of a slot written during traffic after the
-       write starts, and the frame cannot be checked.
+     - Survivor in the run above. A tap write never meets a read of its own word, so only the
+       copy of word 0 takes this source, and it then takes the identity instead of the written
+       tap. That shows only in the frame in which a tap read steals the edge after a tap write
+       of word 0 and before the filter reads word 0 again. No case then compared such a frame.
+       The case ``apb`` now has one for each term of partition 1, and with this change made by
+       hand in ``u_part_1`` the run ``apb`` fails on the output beat of slot 0 in each of them.
    * - ``fdeq`` 96
      - the filter's ``sum_valid`` stuck at 1 (``u_part_1``)
      - Equivalent in the top. It changes the partition's ``out_valid``, which the top leaves

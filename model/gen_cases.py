@@ -32,7 +32,8 @@ PRESET = 0x2
 DRAIN_LINES = 100
 MAX_LINES = 3300
 LANDING_WINDOW = 250
-STABLE_WINDOW = 180
+# a read during traffic completes within 80 clk and 7 pclk cycles, 154 lines at a 10 ns pclk
+STABLE_WINDOW = 160
 TAP_LATENCY_LIMIT = 76
 LOOP_LIMIT = 253
 LOGS = ("tap_log", "filter_log", "tap_latencies", "output_latencies", "visit_log")
@@ -936,6 +937,20 @@ def apb():
     case.during_read(1352, stable_late)
     case.during_write(1626, second_target, (-3456, 2100))
     checked = [stable_early, target, target + 1, stable_late, second_target, second_target - 1]
+
+    # The sweeps from 192, 512, 896 and 1728 update one term each. After each, partition 1
+    # writes the y tap of the term's word 0, which waits for the free edge at the end of the
+    # sweep, three edges after the next frame has read word 0. A read of word 1 follows in
+    # that frame, waits for the next first beat and steals that edge, so the filter reads
+    # word 0 from the tap bank's copy, which must hold the written tap.
+    sweeps = ((0, 192, (2500, -1800), (-2200, 2900)), (1, 512, (-2700, 1600), (1900, -2600)),
+              (3, 896, (-1600, -2300), (2600, 1700)), (2, 1728, (1700, 2400), (-2900, -1500)))
+    for term, sweep, before, after in sweeps:
+        word_zero = tap_index(1, term, 0, 0, 1)
+        case.tap_write(word_zero, before)
+        case.during_write(sweep + 9, word_zero, after)
+        case.during_read(sweep + 94, word_zero + 1)
+        checked += [word_zero, word_zero + 1]
     case.check_taps(checked + written + case.random_taps())
     case.check_registers()
     return case
