@@ -580,9 +580,10 @@ Mutation testing
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and counts a mutant as caught when a testbench run fails or hangs. The bars
 are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
-top's testbench, so they are caught only through the top's ports. Each figure below was given by
-the command beside it, on the RTL with the tap bank's copy of word 0 and with the testbench and
-cases before the case ``cut`` took frames 36 to 48.
+top's testbench, so they are caught only through the top's ports. The figures of ``fdeq`` were
+given by the command beside them at commit 722d37f. Those of ``fdeq_part`` were given by the
+command beside them on the RTL with the tap bank's copy of word 0 and with the testbench and cases
+before the case ``cut`` took frames 36 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -592,24 +593,28 @@ cases before the case ``cut`` took frames 36 to 48.
      - all
      - control
    * - ``fdeq``
-     - ``signoff run -j 3 signoff/fdeq.toml --only mutants --out build/exp/mutants/fdeq``
+     - ``signoff run -j 2 signoff/fdeq.toml --only mutants``
      - 29 of 30, 1 more proved equivalent
-     - 17 of 20
+     - 18 of 20, 2 more set aside and redrawn (100 and 105)
    * - ``fdeq_part``
      - ``signoff run -j 3 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
      - 26 of 30, 2 more proved equivalent
      - 17 of 20, 1 more proved equivalent
 
-Two checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat
-error frame is sent on every edge beside the APB reset trials, which leave the core counting,
-until ``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after
-the carry into the third byte. This catches top mutant 98, which lets the third byte of the count
-of rejected frames step on every edge while the second byte holds 0xff. The second tap write of
-the case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write
-landing on the second edge of the cancel window must cancel. The reads of slots 27 to 30 under
-frames of 20 beats after a core reset in the run ``resets`` catch partition mutant 6, which stops
-one term's copy of word 0 from loading on reads, so that after ``rst_n`` only a preset could
-fill it.
+Four checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat error
+frame is sent on every edge beside the APB reset trials, which leave the core counting, until
+``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after the
+carry into the third byte. This catches top mutant 98, which lets the third byte of the count of
+rejected frames step on every edge while the second byte holds 0xff. The second tap write of the
+case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write landing on
+the second edge of the cancel window must cancel. The reads of slots 27 to 30 under frames of 20
+beats after a core reset in the run ``resets`` catch partition mutant 6, which stops one term's
+copy of word 0 from loading on reads, so that after ``rst_n`` only a preset could fill it. The tap
+writes of word 0 in partition 1 of the case ``apb`` catch top mutant 93, which records a tap write
+as the preset in the tap bank's copy of word 0, so that the copy takes the identity instead of the
+written tap. Each write is followed in its frame by a read that steals the next frame's first edge,
+where the filter reads word 0 from the copy. The drawn mutant lies in the copy of term 2, and the
+run ``apb`` fails on the output beat of line 1866.
 
 The survivors are listed below by the number the check gives them. A mutant marked equivalent
 in the top changes only signals that no port of the top shows, although the partition's own
@@ -625,17 +630,6 @@ ports would show it.
      - bit 6 of ``shifted`` inverted in ``shifted > 21'sd511`` (``u_part_1``, filter limit)
      - Equivalent. A 21-bit value exceeds 511 exactly when its sign bit is clear and one of bits
        19 to 9 is set, so bit 6 cannot change the comparison.
-   * - ``fdeq`` 93
-     - bit 1 of the constant at pin A of the multiplexer that the command places on the line
-       ``forward_source[macro] <= FROM_UPDATE`` (``u_part_1``). Pin A is the else branch, the
-       tap access unit's code, so a tap write is recorded as the preset. A run with
-       ``FROM_UPDATE`` itself changed to 3 in ``u_part_1`` fails in ``cut`` and ``gridreads``.
-     - Survivor in the run above. A tap write never meets a read of its own word, so only the
-       copy of word 0 takes this source, and it then takes the identity instead of the written
-       tap. That shows only in the frame in which a tap read steals the edge after a tap write
-       of word 0 and before the filter reads word 0 again. No case then compared such a frame.
-       The case ``apb`` now has one for each term of partition 1, and with this change made by
-       hand in ``u_part_1`` the run ``apb`` fails on the output beat of slot 0 in each of them.
    * - ``fdeq`` 96
      - the filter's ``sum_valid`` stuck at 1 (``u_part_1``)
      - Equivalent in the top. It changes the partition's ``out_valid``, which the top leaves
@@ -643,12 +637,17 @@ ports would show it.
        one it holds, apart from the edges after a reset before the first result, and the top
        takes ``out_data`` only on the edges that follow a result.
    * - ``fdeq`` 102
-     - ``frame_active`` of the input stage held at 1 after the first frame (``u_part_4``)
+     - ``active_next`` of the input stage stuck at 1 where no frame starts, so that
+       ``frame_active`` stays at 1 (``u_part_4``)
      - Survivor. The beat count then runs on between frames, and ``pair_next`` holds back a tap
        write of word 0 by one edge at every grid point. This changes the result only when the
        write would land on a grid point that no frame starts on and the next frame starts one
        edge later, whose filter read of word 0 then sees the old tap. The testbench does not
-       control the edge at which a tap write reaches a partition.
+       control the edge at which a tap write reaches a partition, so either output is
+       admissible. A write lands on a known edge only when it waits for the gradient unit's
+       writes to its macro, and the first free edge after them lies an odd number of edges
+       after the frame start whose grid they follow, while every edge that the mutant holds
+       back lies an even number after it.
    * - ``fdeq_part`` 13
      - ``read_slot == index[4:0]`` stuck at 0 in ``replaced``
      - Survivor in the run above. A slot that a visit takes on the edge of its buffer's
