@@ -96,8 +96,8 @@ included.
 Self-tests
 ~~~~~~~~~~
 
-``model/test_model.py`` checks the model against values worked out by hand and ends with the line
-``N passed, N failed``.
+``model/test_model.py`` checks the model against values worked out by hand, and the generator's
+masking of outputs on one small case, and ends with the line ``N passed, N failed``.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,9 @@ Self-tests
    * - ``test_blackout_after_core_reset``, ``test_third_edge_after_reset``,
        ``test_blackout_ends_319_cycles_after_first_taking_edge``
      - beats after a core reset, and the blackout to the edge with the third edge taken or not
+   * - ``test_lone_write_masks_only_reads_between_its_landings``
+     - the generator masks only the output beat of a filter read that falls between the
+       first and last landing of a tap write that no update meets
 
 Case files
 ----------
@@ -243,11 +246,12 @@ These three files share one word format and are performed in order up to a word 
      - tap read of the tap at the address, expecting the data
 
 Setup starts after reset and at least 320 ``clk`` cycles after its release. Every case begins with
-a preset, so every tap is known before traffic. The checks run after the last stimulus line.
-Kinds 7 and 8 cover a tap whose final value depends on whether a tap write during traffic landed
-before or after a gradient update read the word. A kind 11 read names a tap that no update
-touches around that time. Register reads of ``TAP_DATA`` advance ``TAP_INDEX``, so the order of the
-checks matters.
+a preset, so every tap is known before traffic. The checks run after the last stimulus line. Kinds
+7 and 8 cover a tap whose final value depends on whether a tap write during traffic landed before
+or after a gradient update read the word. A kind 11 read names a tap that no update writes in the
+160 lines from its start, and the testbench fails a tap access during traffic that takes more than
+80 ``clk`` and 7 ``pclk`` cycles, 154 lines at a 10 ns ``pclk``. Register reads of ``TAP_DATA``
+advance ``TAP_INDEX``, so the order of the checks matters.
 
 Stimulus and expected outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,8 +407,8 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
        both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
    * - ``apb``
-     - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and two tap reads of
-       stable taps during traffic. The error frame for frame 13 pauses before slot 16 and is
+     - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and tap reads of stable
+       taps during traffic. The error frame for frame 13 pauses before slot 16 and is
        cut after it by the frame for 14, which starts at beat 60 of frame 16. Both buffers are
        pending at the visit of slot 16 at 1121, so frame 14 updates term 2 of every slot but
        16 in that sweep. A tap write of word 34 of term 2 that arrives while slots 0 to 15 are
@@ -416,7 +420,12 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        tap write, to the y tap of that word in partition 0, starts at 1626 and lands before
        the read or after it, and is checked the same way. In the testbench it lands at 1640,
        the second edge of the update's cancel window, where the first write lands on the
-       first.
+       first. The sweeps from 192, 512, 896 and 1728 update terms 0, 1, 3 and 2, and after
+       each partition 1 writes the y tap of the term's word 0. The write waits for the free
+       edge at the end of the sweep, three edges after the next frame has read word 0, and a
+       read of word 1 of the term follows in that frame. The read waits for the next first
+       beat and steals its edge, so the filter takes word 0 from the tap bank's copy, and that
+       frame's output beat of slot 0 is compared with the written tap.
    * - ``cutreads``
      - Adaptation off, a preset, and input frames cut by the next first beat with no idle edge
        between them: 45 frames of 20 beats, which reach slots 0 to 9, then 15 frames of 62 beats,
@@ -529,11 +538,20 @@ idle with no slot pending at the end, the drain must be at least 100 lines, ``ER
 equal 8 for each dropped or replaced slot, and the tap latency must stay within 76 cycles. For
 every error frame whose input frame and the four after it are whole and contiguous, each slot
 must be applied exactly when its second beat comes by edge T+2s+253, unless it was replaced or
-waited for the other buffer. For the case ``apb`` the generator tries each tap write at each of
-250 landing edges, with the earlier write landed, and requires exactly two final values. The
-writes are in different partitions. Every combination of their early and late landings is then
-run, each tap must end with the value of its own write's landing, and every output that differs
-between the runs must be masked.
+waited for the other buffer.
+
+A tap write during traffic can land on any line from its start line to the line before the next
+access starts, and on 250 lines at most, because the testbench starts an access only after the one
+before it has completed. Every case is run with each write landing on its start line. A write whose
+tap nothing else writes from its start line to seven lines after its last landing, so that no
+update reads the tap while the write can land, is run once more landing on its last line. Both runs
+must end with the same taps, and only the outputs that differ between them are masked. Each of
+these must come from a filter read of the written word between the two landings. Every other write
+is tried on each line on which it can land, with the earlier writes landed, and must give exactly
+two final values. Such writes need a partition of their own. Every combination of their early and
+late landings is then run, each tap must end with the value of its own write's landing, and every
+output of the written slot and side from the write's start line on is masked. An output that
+differs between any run and the first must be masked.
 
 Regenerating and checking
 -------------------------
@@ -562,9 +580,10 @@ Mutation testing
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and counts a mutant as caught when a testbench run fails or hangs. The bars
 are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
-top's testbench, so they are caught only through the top's ports. Each figure below was given by
-the command beside it, on the RTL with the tap bank's copy of word 0 and with the testbench and
-cases before the case ``cut`` took frames 36 to 48.
+top's testbench, so they are caught only through the top's ports. The figures of ``fdeq`` were
+given by the command beside them at commit 722d37f. Those of ``fdeq_part`` were given by the
+command beside them on the RTL with the tap bank's copy of word 0 and with the testbench and cases
+before the case ``cut`` took frames 36 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -574,24 +593,28 @@ cases before the case ``cut`` took frames 36 to 48.
      - all
      - control
    * - ``fdeq``
-     - ``signoff run -j 3 signoff/fdeq.toml --only mutants --out build/exp/mutants/fdeq``
+     - ``signoff run -j 2 signoff/fdeq.toml --only mutants``
      - 29 of 30, 1 more proved equivalent
-     - 17 of 20
+     - 18 of 20, 2 more set aside and redrawn (100 and 105)
    * - ``fdeq_part``
      - ``signoff run -j 3 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
      - 26 of 30, 2 more proved equivalent
      - 17 of 20, 1 more proved equivalent
 
-Two checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat
-error frame is sent on every edge beside the APB reset trials, which leave the core counting,
-until ``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after
-the carry into the third byte. This catches top mutant 98, which lets the third byte of the count
-of rejected frames step on every edge while the second byte holds 0xff. The second tap write of
-the case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write
-landing on the second edge of the cancel window must cancel. The reads of slots 27 to 30 under
-frames of 20 beats after a core reset in the run ``resets`` catch partition mutant 6, which stops
-one term's copy of word 0 from loading on reads, so that after ``rst_n`` only a preset could
-fill it.
+Four checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat error
+frame is sent on every edge beside the APB reset trials, which leave the core counting, until
+``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after the
+carry into the third byte. This catches top mutant 98, which lets the third byte of the count of
+rejected frames step on every edge while the second byte holds 0xff. The second tap write of the
+case ``apb`` catches partition mutant 15, which keeps an update's half that a tap write landing on
+the second edge of the cancel window must cancel. The reads of slots 27 to 30 under frames of 20
+beats after a core reset in the run ``resets`` catch partition mutant 6, which stops one term's
+copy of word 0 from loading on reads, so that after ``rst_n`` only a preset could fill it. The tap
+writes of word 0 in partition 1 of the case ``apb`` catch top mutant 93, which records a tap write
+as the preset in the tap bank's copy of word 0, so that the copy takes the identity instead of the
+written tap. Each write is followed in its frame by a read that steals the next frame's first edge,
+where the filter reads word 0 from the copy. The drawn mutant lies in the copy of term 2, and the
+run ``apb`` fails on the output beat of line 1866.
 
 The survivors are listed below by the number the check gives them. A mutant marked equivalent
 in the top changes only signals that no port of the top shows, although the partition's own
@@ -607,17 +630,6 @@ ports would show it.
      - bit 6 of ``shifted`` inverted in ``shifted > 21'sd511`` (``u_part_1``, filter limit)
      - Equivalent. A 21-bit value exceeds 511 exactly when its sign bit is clear and one of bits
        19 to 9 is set, so bit 6 cannot change the comparison.
-   * - ``fdeq`` 93
-     - bit 1 of the constant at pin A of the multiplexer that the command places on the line
-       ``forward_source[macro] <= FROM_UPDATE`` (``u_part_1``). Pin A is the else branch, the
-       tap access unit's code, so a tap write is recorded as the preset. A run with
-       ``FROM_UPDATE`` itself changed to 3 in ``u_part_1`` fails in ``cut`` and ``gridreads``.
-     - Survivor. A tap write never meets a read of its own word, so only the copy of word 0 takes
-       this source, and it then takes the identity instead of the written tap. That shows only
-       in the frame in which a tap read steals the edge after a tap write of word 0 and before
-       the filter reads word 0 again. The model does not know the edge at which a tap write
-       lands, so the testbench compares no output of a slot written during traffic after the
-       write starts, and the frame cannot be checked.
    * - ``fdeq`` 96
      - the filter's ``sum_valid`` stuck at 1 (``u_part_1``)
      - Equivalent in the top. It changes the partition's ``out_valid``, which the top leaves
@@ -625,12 +637,17 @@ ports would show it.
        one it holds, apart from the edges after a reset before the first result, and the top
        takes ``out_data`` only on the edges that follow a result.
    * - ``fdeq`` 102
-     - ``frame_active`` of the input stage held at 1 after the first frame (``u_part_4``)
+     - ``active_next`` of the input stage stuck at 1 where no frame starts, so that
+       ``frame_active`` stays at 1 (``u_part_4``)
      - Survivor. The beat count then runs on between frames, and ``pair_next`` holds back a tap
        write of word 0 by one edge at every grid point. This changes the result only when the
        write would land on a grid point that no frame starts on and the next frame starts one
        edge later, whose filter read of word 0 then sees the old tap. The testbench does not
-       control the edge at which a tap write reaches a partition.
+       control the edge at which a tap write reaches a partition, so either output is
+       admissible. A write lands on a known edge only when it waits for the gradient unit's
+       writes to its macro, and the first free edge after them lies an odd number of edges
+       after the frame start whose grid they follow, while every edge that the mutant holds
+       back lies an even number after it.
    * - ``fdeq_part`` 13
      - ``read_slot == index[4:0]`` stuck at 0 in ``replaced``
      - Survivor in the run above. A slot that a visit takes on the edge of its buffer's
