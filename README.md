@@ -85,8 +85,12 @@ ranges.
 The testbench, the reference model and the case `cut` changed after 3f96442, when the documents
 took the design's outcomes for situations that they had left open (specification, Gradient
 schedule and Error-frame acceptance; interface, Collisions and ordering). `make ci` of the
-changed testbench passed. The sign-off runs above judged the earlier testbench, and the block
-has not been named release 1.0.
+changed testbench passed. The case `apb` and the case generator changed again in f45f4e8: tap
+writes of word 0 in partition 1, each followed by a read that steals the next frame's first edge,
+now check the tap bank's copy of word 0, which catches top mutant 93. `signoff run -j 2
+signoff/fdeq.toml --only mutants` of that testbench (at 722d37f) caught 29 of 30 and 18 of 20.
+The sign-off runs above judged the earlier testbench, and the block has not been named release
+1.0.
 
 ## Open items
 
@@ -127,11 +131,13 @@ has not been named release 1.0.
   them.
 - The partition's own ports are judged only through the top's testbench, so mutants that change
   only the partition's unused outputs survive as equivalent at the top.
-- Top mutant 93, which records a tap write as the preset in the tap bank's copy of word 0,
-  survives. It shows only in the frame in which a tap read steals the edge after a tap write of
-  word 0, and the testbench compares no output of a slot written during traffic after the write
-  starts, because the model does not know the edge at which the write lands
-  (doc/verification.rst, Mutation testing).
+- Top mutant 102, which keeps the input stage's frame active between frames, survives. It holds
+  back a tap write of word 0 by one edge at grid points, which shows only when the write would
+  land on such an edge, and the testbench does not control the edge at which a tap write reaches
+  a partition (doc/verification.rst, Mutation testing).
+- The check of the tap bank's copy of word 0 in the case `apb` needs each read to steal the first
+  edge of the frame after its write. Nothing checks that it does, so with slower APB accesses in
+  the testbench the check would be lost while the case still passes.
 
 ## Building and testing
 
