@@ -135,9 +135,12 @@ The sign-off runs above judged the earlier testbench, and the block has not been
   back a tap write of word 0 by one edge at grid points, which shows only when the write would
   land on such an edge, and the testbench does not control the edge at which a tap write reaches
   a partition (doc/verification.rst, Mutation testing).
-- The check of the tap bank's copy of word 0 in the case `apb` needs each read to steal the first
-  edge of the frame after its write. Nothing checks that it does, so with slower APB accesses in
-  the testbench the check would be lost while the case still passes.
+- The check of the tap bank's copy of word 0 in the case `apb` needs each read of word 1 to steal
+  the first edge of the frame after its write (T+68, the read starting at T+30). It rests on the
+  testbench's bound on a tap access, 95 `clk` cycles at the case's 2.07 ns `pclk`: a read that
+  missed that edge would take at least 102 cycles and fail. With a `pclk` period of 3 ns or more
+  the bound would let such a read pass, and the check would be lost while the case passes. The
+  reads took 54 and 55 cycles in the bench run of 6099091.
 
 ## Building and testing
 
