@@ -62,6 +62,8 @@
    "+test=cut",
    "+test=extremes",
    "+test=apb",
+   "+test=cutreads",
+   "+test=gridreads",
    "+test=resets"
   ],
   "timescale": "1ns/1ps",
