@@ -7,9 +7,9 @@ import random
 import sys
 import tempfile
 
-from fdeq_model import (CTRL, FRAME_BEATS, LANES, REF_EXP, REGISTERS, SLOTS, SWEEP_CYCLES,
-                        TAP_DATA, TAP_INDEX, TAP_WRITE_LAG, Fdeq, PortInputs, pack_lanes, pack_tap,
-                        split_tap_index, tap_index)
+from fdeq_model import (CTRL, FRAME_BEATS, LANES, REF_EXP, REGISTERS, SLOTS, STORE_WRITE_LAG,
+                        SWEEP_CYCLES, TAP_DATA, TAP_INDEX, TAP_WRITE_LAG, Fdeq, PortInputs,
+                        pack_lanes, pack_tap, split_tap_index, tap_index)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -895,7 +895,41 @@ def extremes():
         else:
             beats = [random_beat(case.rng, -128, 127) for _ in range(FRAME_BEATS)]
         case.error_frame(64 * frame + 3 * 64 + 5, frame, beats=beats)
-    case.check_taps(written + case.random_taps())
+    checked = written + case.random_taps()
+
+    # Frames 16 to 48 carry a chain of error frames, one a sweep, each for the frame three
+    # before the sweep's. The frame of a sweep ends with slot s and is cut by a one-beat
+    # frame, so the next frame in the chain lands in the same buffer and takes it over with
+    # its slot 0 write on the visit of slot s, which must stand. Two one-beat frames instead
+    # move the chain to the other buffer, so slots 1 to 16 are taken over in buffer 0 and
+    # slots 8 and 17 to 31 in buffer 1.
+    chain = [(slot, 1) for slot in range(1, 17)] + [(1, 2)]
+    chain += [(slot, 1) for slot in [8] + list(range(17, SLOTS))]
+    for frame in range(16, 16 + len(chain)):
+        case.input_frame(64 * frame, exponents[frame % len(exponents)])
+    visits = []
+    begin = 64 * 16 - 6
+    for number, (slot, fillers) in enumerate(chain):
+        case.error_frame(begin, 13 + number, length=2 * slot + 2)
+        visit = 64 * (16 + number) + 2 * slot + 1
+        begin = visit - STORE_WRITE_LAG - 1
+        for filler in range(fillers):
+            case.error_frame(begin - fillers + filler, 14 + number, length=1)
+        if fillers == 1:
+            visits.append((visit, slot))
+    case.error_frame(begin, 13 + len(chain), length=2)
+
+    # each visit above on its own buffer's takeover
+    probe = setup_model(case)
+    advance(probe, case, len(case.lines))
+    takeovers = {(edge + STORE_WRITE_LAG, acceptance % 2)
+                 for (acceptance, slot), edge in probe.error_edges.items() if slot == 0}
+    for visit, slot in visits:
+        outcomes = [entry for entry in probe.visit_log if entry[:2] == (visit, slot)]
+        if ([entry[2] for entry in outcomes] != ["applied"]
+                or (visit, outcomes[0][3] % 2) not in takeovers):
+            raise ValueError("extremes: slot %d does not stand on its takeover at %d" % (slot, visit))
+    case.check_taps(checked)
     case.check_registers()
     return case
 
