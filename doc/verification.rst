@@ -405,7 +405,15 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
        of slots 0, 1 and 5 in two partitions are checked.
    * - ``extremes``
      - -128 in every component, taps at the 16-bit extremes written over APB, outputs saturating
-       both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4.
+       both ways, ``STEP`` 0 so that taps saturate, and shifts of -4 and +4. Frames 16 to 48
+       then carry a chain of error frames, one a sweep, each for the frame three before the
+       sweep's. The frame of a sweep ends with slot s and is cut by a one-beat frame, so the
+       next frame of the chain is accepted into the same buffer and takes it over with its slot
+       0 write on the visit of slot s. That visit stands. This happens for slots 1 to 16 in
+       buffer 0, at 1027 and every 66 edges to 2017. Two one-beat frames then move the chain to
+       buffer 1, where slot 8 follows at 2129 and slots 17 to 31 at 2211 and every 66 edges to
+       3135. The generator refuses the case unless the model applies each of these 32 slots on
+       the edge of its buffer's takeover, and ``ERR_DROPPED`` must read 0 at the end.
    * - ``apb``
      - Traffic as in ``workload`` with loop delays of 2 and 3 frames, and tap reads of stable
        taps during traffic. The error frame for frame 13 pauses before slot 16 and is
@@ -505,9 +513,9 @@ cycles, and in every case the output latency is 10 cycles for each bin pair.
      - 36
      - 5
    * - ``extremes``
-     - 1134
-     - 66
-     - 384
+     - 3246
+     - 12 to 72
+     - 923
      - 0
      - 0
      - 0
@@ -580,10 +588,8 @@ Mutation testing
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and counts a mutant as caught when a testbench run fails or hangs. The bars
 are 26 of 30 and 14 of 20. The partition's mutants lie inside ``u_part_0`` and are judged with the
-top's testbench, so they are caught only through the top's ports. The figures of ``fdeq`` were
-given by the command beside them at commit 722d37f. Those of ``fdeq_part`` were given by the
-command beside them on the RTL with the tap bank's copy of word 0 and with the testbench and cases
-before the case ``cut`` took frames 36 to 48.
+top's testbench, so they are caught only through the top's ports. The figures of both levels
+were given by the command beside them at commit 74571a2.
 
 .. list-table::
    :header-rows: 1
@@ -597,11 +603,11 @@ before the case ``cut`` took frames 36 to 48.
      - 29 of 30, 1 more proved equivalent
      - 18 of 20, 2 more set aside and redrawn (100 and 105)
    * - ``fdeq_part``
-     - ``signoff run -j 3 signoff/fdeq_part.toml --only mutants --out build/exp/mutants/fdeq_part``
-     - 26 of 30, 2 more proved equivalent
-     - 17 of 20, 1 more proved equivalent
+     - ``signoff run -j 2 signoff/fdeq_part.toml --only mutants``
+     - 27 of 30, 2 more proved equivalent
+     - 17 of 20, 1 more proved equivalent, 1 more set aside and redrawn (110)
 
-Four checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat error
+Five checks are aimed at mutants of this draw. In the run ``resets`` a rejected one-beat error
 frame is sent on every edge beside the APB reset trials, which leave the core counting, until
 ``ERR_REJECTED`` stands at 0xff80. The counters are read there and again at 0x10040, after the
 carry into the third byte. This catches top mutant 98, which lets the third byte of the count of
@@ -614,7 +620,10 @@ writes of word 0 in partition 1 of the case ``apb`` catch top mutant 93, which r
 as the preset in the tap bank's copy of word 0, so that the copy takes the identity instead of the
 written tap. Each write is followed in its frame by a read that steals the next frame's first edge,
 where the filter reads word 0 from the copy. The drawn mutant lies in the copy of term 2, and the
-run ``apb`` fails on the output beat of line 1866.
+run ``apb`` fails on the output beat of line 1866. The chain of takeovers in the case ``extremes``
+catches partition mutant 13, which counts a slot as replaced when a visit takes it on the edge of
+its buffer's takeover. The drawn copy is the comparison with slot 8, and the chain has slot 8 in
+both buffers. The run ``extremes`` fails with ``ERR_DROPPED`` at 8 instead of 0.
 
 The survivors are listed below by the number the check gives them. A mutant marked equivalent
 in the top changes only signals that no port of the top shows, although the partition's own
@@ -648,12 +657,6 @@ ports would show it.
        writes to its macro, and the first free edge after them lies an odd number of edges
        after the frame start whose grid they follow, while every edge that the mutant holds
        back lies an even number after it.
-   * - ``fdeq_part`` 13
-     - ``read_slot == index[4:0]`` stuck at 0 in ``replaced``
-     - Survivor in the run above. A slot that a visit takes on the edge of its buffer's
-       takeover is also counted as replaced, so ``ERR_DROPPED`` rises by 8 more. No case then
-       had such a visit. The case ``cut`` now has one at 2713, and with this change made by hand
-       in the RTL the run ``cut`` fails on ``ERR_DROPPED``.
    * - ``fdeq_part`` 19
      - bit 4 of ``index`` stuck at 1 where ``seek_word`` takes the new request's word
      - Equivalent. On the request's first edge the word then never reads as word 0, so a read of
