@@ -424,3 +424,15 @@ overflow, DRC the detailed router's count.
      - 0
      - 4,339 (partition), 4,359 (top)
      - release_4.rst
+   * - release-5
+     - both
+     - ``make signoff`` of 848300d (release-4's flow with the testbench that takes the defined
+       collision outcomes): every database as in release-4; running at this commit, with
+       ``fdeq_part``, ``fdeq_part_eco`` and ``fdeq`` SIGNOFF PASS so far
+     - +5.7 (partition), +17.0 (top)
+     - 0
+     - 10.6 (partition), 10.0 (top)
+     - 0
+     - 0
+     - 4,339 (partition), 4,359 (top)
+     - release_5.rst

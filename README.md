@@ -84,19 +84,27 @@ ranges.
 
 The testbench, the reference model and the case `cut` changed after 3f96442, when the documents
 took the design's outcomes for situations that they had left open (specification, Gradient
-schedule and Error-frame acceptance; interface, Collisions and ordering). `make ci` of the
-changed testbench passed. The case `apb` and the case generator changed again in f45f4e8: tap
-writes of word 0 in partition 1, each followed by a read that steals the next frame's first edge,
-now check the tap bank's copy of word 0, which catches top mutant 93. `signoff run -j 2
-signoff/fdeq.toml --only mutants` of that testbench (at 722d37f) caught 29 of 30 and 18 of 20.
-The sign-off runs above judged the earlier testbench, and the block has not been named release
+schedule and Error-frame acceptance; interface, Collisions and ordering). `make signoff
+THREADS=12` of 848300d, whose testbench takes those outcomes (release-5, runs/release_5.rst),
+rebuilt every database so far bit for bit as release-4, and its recorded sign-off runs of
+`fdeq_part`, `fdeq_part_eco` and `fdeq` are SIGNOFF PASS (28, 29 and 29 checks), as are the
+partition's runs with the release bars (29 and 30). The final views read back 43 of 43. The rest
+of release-5 was still running at this commit.
+
+Later commits add checks to the testbench. The case `apb` checks the tap bank's copy of word 0
+after tap writes of word 0 in partition 1 (f45f4e8, top mutant 93), the partition's bench takes
+the runs `cutreads` and `gridreads` as the top's does (da47955), and the case `extremes` takes a
+buffer over on the visit of each of the 32 slots, which must stand (5670a3a, partition mutant
+13). On that testbench (74571a2) `signoff run -j 2 --only mutants` caught 29 of 30 and 18 of 20
+at the top and 27 of 30 and 17 of 20 in the partition, and `make ci` of 5670a3a passed. The
+sign-off runs of this testbench have not been made, and the block has not been named release
 1.0.
 
 ## Open items
 
-- Release 1.0 is not named. The sign-off runs of release-4 judged the testbench of 3f96442,
-  before the testbench and model took the defined collision outcomes, and the partition's
-  sign-off of the current testbench has not been run.
+- Release 1.0 is not named. The last sign-off runs (release-5, runs/release_5.rst) judged the
+  testbench of 848300d, and the checks added after it have been run only with `signoff run
+  --only` and `make ci`.
 - The partition's utilization misses its 54% target: the copy of word 0 fills the frozen core to
   55.9% at floorplan and 59.0% at placement. The frozen outline (9,640 um2 at most) leaves no
   room to restore it, and the copy cannot be smaller without losing the read bound after a
