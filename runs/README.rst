@@ -427,8 +427,9 @@ overflow, DRC the detailed router's count.
    * - release-5
      - both
      - ``make signoff`` of 848300d (release-4's flow with the testbench that takes the defined
-       collision outcomes): every database as in release-4; running at this commit, with
-       ``fdeq_part``, ``fdeq_part_eco`` and ``fdeq`` SIGNOFF PASS so far
+       collision outcomes), passed in one piece: every database as in release-4, all four
+       configurations SIGNOFF PASS in the recorded and release-bar runs, project checks pass,
+       views 43 of 43 in both sets
      - +5.7 (partition), +17.0 (top)
      - 0
      - 10.6 (partition), 10.0 (top)

@@ -85,11 +85,11 @@ ranges.
 The testbench, the reference model and the case `cut` changed after 3f96442, when the documents
 took the design's outcomes for situations that they had left open (specification, Gradient
 schedule and Error-frame acceptance; interface, Collisions and ordering). `make signoff
-THREADS=12` of 848300d, whose testbench takes those outcomes (release-5, runs/release_5.rst),
-rebuilt every database so far bit for bit as release-4, and its recorded sign-off runs of
-`fdeq_part`, `fdeq_part_eco` and `fdeq` are SIGNOFF PASS (28, 29 and 29 checks), as are the
-partition's runs with the release bars (29 and 30). The final views read back 43 of 43. The rest
-of release-5 was still running at this commit.
+THREADS=12` of 848300d, whose testbench takes those outcomes, passed in one piece (release-5,
+runs/release_5.rst, 04:43 to 10:22 UTC on 28 December 2026). It rebuilt every database bit for
+bit as release-4, all four configurations are SIGNOFF PASS in the recorded runs (28, 29, 29 and
+30 checks) and with the release bars (29, 30, 30 and 31), the project's checks passed, and both
+sets of views read back 43 of 43.
 
 Later commits add checks to the testbench. The case `apb` checks the tap bank's copy of word 0
 after tap writes of word 0 in partition 1 (f45f4e8, top mutant 93), the partition's bench takes
