@@ -111,8 +111,8 @@ ci-part: fdeq_part-place
 SIGNOFF_CI = $(BUILD)/signoff/ci
 PYTHON_OR = openroad -python -exit -no_splash
 
-.PHONY: ci ci-model ci-scripts ci-bench ci-floorplan ci-early
-ci: ci-model ci-scripts ci-bench ci-part ci-floorplan ci-early
+.PHONY: ci ci-model ci-scripts ci-bench ci-sizes ci-floorplan ci-early
+ci: ci-model ci-scripts ci-bench ci-sizes ci-part ci-floorplan ci-early
 
 ci-model:
 	python3 model/test_model.py
@@ -124,6 +124,11 @@ ci-scripts:
 ci-bench:
 	signoff run signoff/fdeq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/fdeq-function
 	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_CI)/fdeq_part-function
+
+# partition 0 built with UPDATE_FRAMES = 2 and 8 beside the top's testbench,
+# against the reference model with those sizes (the top is built with 4)
+ci-sizes:
+	python3 scripts/sizes_bench.py --work $(BUILD)/sizes --threads $(THREADS)
 
 # The partition's placed utilization is above its band, since the tap bank's
 # copy of word 0 was added inside the frozen outline; it stays an open item.

@@ -36,6 +36,10 @@ LANDING_WINDOW = 250
 STABLE_WINDOW = 160
 TAP_LATENCY_LIMIT = 76
 LOOP_LIMIT = 253
+# the other values of UPDATE_FRAMES, for the bench of partition 0 built with them
+OTHER_SIZES = (2, 8)
+PARTITION_TAPS = 512
+LANE_MASK = (1 << 40) - 1
 LOGS = ("tap_log", "filter_log", "tap_latencies", "output_latencies", "visit_log")
 
 README = """\
@@ -198,8 +202,8 @@ class Case:
 
 # simulation
 
-def setup_model(case):
-    model = Fdeq()
+def setup_model(case, update_frames=4):
+    model = Fdeq(update_frames)
     for action in case.setup:
         if action[0] == "preset":
             model.apb_write(CTRL, action[1])
@@ -566,6 +570,28 @@ def render_figures(model, length):
     return ["%s %d" % figure for figure in figures]
 
 
+def other_size(case, length, update_frames):
+    """Partition 0's outputs and final taps with UPDATE_FRAMES = update_frames, on the
+    case's own setup and stimulus.
+
+    Each line of the outputs is lane 0 of out_data with out_valid above it, as the top's
+    port register would show it after the line's edge. The taps are words 0 to 511 of
+    partition 0 in tap-index order. Only cases without tap accesses during traffic are
+    run, since the landing of such an access can move with UPDATE_FRAMES.
+    """
+    model = setup_model(case, update_frames)
+    outputs = advance(model, case, length)
+    if model.busy() or model.pending_slots():
+        raise ValueError("%s: model with UPDATE_FRAMES = %d not idle after %d lines"
+                         % (case.name, update_frames, length))
+    applied = sum(entry[2] == "applied" for entry in model.visit_log)
+    if applied == 0:
+        raise ValueError("%s: no slot applied with UPDATE_FRAMES = %d" % (case.name, update_frames))
+    expect = ["%011x" % (output.out_valid << 40 | (output.out_data & LANE_MASK)) for output in outputs]
+    taps = ["%08x" % pack_tap(model.taps[index]) for index in range(PARTITION_TAPS)]
+    return expect, taps
+
+
 def write_case(case, folder):
     models, expect, either, reads = simulate(case)
     length = len(expect)
@@ -577,6 +603,11 @@ def write_case(case, folder):
     }
     if case.during:
         files["during.hex"] = render_during(case, models, reads)
+    else:
+        for update_frames in OTHER_SIZES:
+            sized_expect, sized_taps = other_size(case, length, update_frames)
+            files["expect_u%d.hex" % update_frames] = sized_expect
+            files["taps_u%d.hex" % update_frames] = sized_taps
     files["check.hex"] = render_checks(case, models, either)
     files["figures.txt"] = figures
 

@@ -541,13 +541,13 @@ endmodule
 """
 
 
-def run(command, deadline, limit, log):
+def run(command, deadline, limit, log, cwd=None):
     remaining = deadline - time.monotonic()
     if remaining <= 0:
         raise Failure(f"timed out ahead of {Path(command[0]).name} (limit {limit:g} s)")
     # a session of its own, so that a time-out also stops the compilers under Verilator
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                               start_new_session=True)
+                               start_new_session=True, cwd=cwd)
     try:
         output, _ = process.communicate(timeout=remaining)
     except subprocess.TimeoutExpired:

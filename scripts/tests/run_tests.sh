@@ -186,6 +186,38 @@ expect 1 "FAIL out_valid: unknown in" $reset_sim fdeq --root $copies/top_core --
 expect 1 "missing RTL: build/checks/tests/reset/missing/rtl/part/fdeq_filter.sv" $reset_sim fdeq_part --root $copies/missing --work $copies/run
 expect 1 "yosys is not on PATH" env PATH=/nonexistent $bare_python $scripts/reset_sim.py fdeq_part --work $copies/run
 
+# bench of partition 0 with UPDATE_FRAMES = 2 and 8: clean, with damaged size files of the case
+# late, and with the RTL of a fault in the single-multiplier tap update (old_word[14:0] for
+# old_word[15:0] at line 601 of the gradient unit), which only UPDATE_FRAMES = 8 builds
+sizes_bench="python3 $scripts/sizes_bench.py --threads 4"
+sizes=$work/sizes
+rm -rf $sizes
+for copy in taps expect short missing; do
+  mkdir -p $sizes/$copy/tests/cases && cp -r tests/cases/late $sizes/$copy/tests/cases/
+done
+flip_low_bit() {  # FILE LINE: inverts bit 0 of the hex word on line LINE (from 1)
+  python3 -c 'import sys; p, n = sys.argv[1], int(sys.argv[2]); w = open(p).read().split("\n"); \
+w[n - 1] = format(int(w[n - 1], 16) ^ 1, "0%dx" % len(w[n - 1])); open(p, "w").write("\n".join(w))' "$1" "$2"
+}
+flip_low_bit $sizes/taps/tests/cases/late/taps_u8.hex 41
+flip_low_bit $sizes/expect/tests/cases/late/expect_u2.hex 1000
+sed -i '1890,$d' $sizes/short/tests/cases/late/expect_u8.hex
+rm $sizes/missing/tests/cases/late/taps_u2.hex
+mkdir -p $sizes/fault && cp -r rtl design.json $sizes/fault/
+sed -i '601s/add_saturate(old_word\[15:0\], delta_real_hold)/add_saturate(old_word[14:0], delta_real_hold)/' \
+  $sizes/fault/rtl/part/fdeq_gradient.sv
+expect 0 "PASS sizes_bench: 1 of 1 cases passed" $sizes_bench --cases late --work $sizes/run
+expect 1 "SIZE 8 FAIL tap 40 (term 0, slot 10, side 0, output 0) at the end: expected ffff3fff actual ffff3ffe" $sizes_bench --cases late \
+  --cases-root $sizes/taps --work $sizes/run
+expect 1 "SIZE 2 FAIL line 999: lane 0 expected f1c32f4bc2 actual f1c32f4bc3" $sizes_bench --cases late --cases-root $sizes/expect --work $sizes/run
+expect 1 "SIZE 8 FAIL expect_u8.hex line 1889 is missing or malformed" $sizes_bench --cases late \
+  --cases-root $sizes/short --work $sizes/run
+expect 1 "SIZE 2 FAIL case 'late' has no tests/cases/late/expect_u2.hex or tests/cases/late/taps_u2.hex" $sizes_bench \
+  --cases late --cases-root $sizes/missing --work $sizes/run
+expect 1 "BENCH FAIL unknown test 'nosuchcase'" $sizes_bench --cases nosuchcase --work $sizes/run
+expect 1 "SIZE 8 FAIL line 350: lane 0 expected f33d0fe005 actual f33d01204e" $sizes_bench --cases workload --rtl-root $sizes/fault --work $sizes/fault_run
+expect 1 "verilator is not on PATH" env PATH=/nonexistent $bare_python $scripts/sizes_bench.py --work $sizes/run
+
 # flat timing of a small top with two instances of a small partition
 flat=$work/flat
 rm -rf $flat
