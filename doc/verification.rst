@@ -185,6 +185,14 @@ kept in ``tests/cases/README.rst``.
    * - ``figures.txt``
      - text
      - figures of the case from the model, one name and value per line
+   * - ``expect_u2.hex``, ``expect_u8.hex``
+     - 44 bits, 11 hex digits
+     - partition 0's outputs with ``UPDATE_FRAMES`` of 2 and 8, one line per stimulus line, in
+       the cases without ``during.hex``
+   * - ``taps_u2.hex``, ``taps_u8.hex``
+     - 32 bits, 8 hex digits
+     - partition 0's taps at the end with ``UPDATE_FRAMES`` of 2 and 8, words 0 to 511 in
+       tap-index order, in the cases without ``during.hex``
 
 Setup, check and during-traffic accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,12 +583,156 @@ Run from the repository root:
 The check prints each file that differs and ends with ``N files checked, N differ``. It fails on
 any difference, so the folders must never be edited by hand. A change of the model or of a case
 is followed by a regeneration. The seeds of the cases are fixed in the generator, and a full run
-takes about ten seconds.
+takes about 20 seconds (22 s for ``--check`` on this machine, with the size files).
 
 Testbench
 ---------
 
 The testbench's runs are described in the testbench itself.
+
+Other sizes of the partition
+----------------------------
+
+The block is built with ``UPDATE_FRAMES`` = 4, and the top's testbench and the sign-off
+command's benches run that build alone. ``UPDATE_FRAMES`` = 8 builds the gradient unit with one
+multiplier and its own tap-word stage, and ``UPDATE_FRAMES`` = 2 with four multipliers and two
+write lanes, so neither is simulated by them. ``tb/fdeq_sizes_tb.sv`` runs the top's testbench
+on a case and, beside it, partition 0 built with each of the two other sizes, each behind a copy
+of lane 0's spine stages. The copies take the top's own signals for lane 0, so they see the
+traffic, the setup and the tap accesses that the top's partition 0 sees. The tap group is the
+one exception: the top's sequencer numbers the groups of accepted error frames modulo 4, and a
+top built with ``UPDATE_FRAMES`` = U numbers them modulo U (specification, Gradient schedule),
+so each copy takes the sequencer's count of accepted frames modulo its own U, as the
+sequencer's one line that uses the parameter would give it.
+
+Each size is judged against the reference model run with that size on the case's setup and
+stimulus (``expect_uU.hex`` and ``taps_uU.hex``): lane 0 of the east port register after every
+stimulus line, with ``out_data`` compared where the model has an output beat and the valid flag
+on every line; ``err_drop`` on every edge against the top's partition 0, whose drops the model
+gives for every size; every tap read of partition 0 after the traffic, at the copy's tap port;
+and every word of the copy's four tap macros at the end of the run, read in the macro models.
+The top's own checks run as in the top's testbench. ``scripts/sizes_bench.py`` builds the bench
+with Verilator, runs the eight cases that have no tap access during traffic, and passes a run
+only when the top's bench prints ``BENCH PASS`` once and each size prints one ``SIZE U PASS``
+line with lines, output beats and 512 tap words compared, and no line reports a failure. It is
+part of ``make ci`` (``make ci-sizes``), and its own tests, in ``scripts/tests``, fail it on a
+damaged word of ``taps_u8.hex`` and of ``expect_u2.hex``, a shortened ``expect_u8.hex``, a
+missing ``taps_u2.hex``, an unknown case, a missing Verilator and the RTL fault below.
+
+.. list-table:: ``python3 scripts/sizes_bench.py`` at commit 852213d, both sizes
+   :header-rows: 1
+
+   * - case
+     - lines
+     - output beats
+     - tap reads
+     - drop pulses
+   * - ``workload``
+     - 2731
+     - 2560
+     - 12
+     - 0
+   * - ``gaps``
+     - 2667
+     - 1280
+     - 8
+     - 15
+   * - ``stop``
+     - 1902
+     - 960
+     - 8
+     - 31
+   * - ``late``
+     - 1902
+     - 1792
+     - 8
+     - 219
+   * - ``phase``
+     - 1646
+     - 1536
+     - 8
+     - 0
+   * - ``exponent``
+     - 1451
+     - 1280
+     - 8
+     - 0
+   * - ``cut``
+     - 3136
+     - 2742
+     - 28
+     - 37
+   * - ``extremes``
+     - 3246
+     - 3136
+     - 8
+     - 0
+
+All eight cases pass with both sizes, each with the 512 tap words of partition 0 compared at the
+end. ``scripts/tests/size_faults.py`` puts fifteen faults one at a time into a copy of the gradient
+unit's RTL, each in code that only ``UPDATE_FRAMES`` of 2 or 8 builds, and runs the bench on all
+eight cases with each. It is not part of ``make ci`` and took 4 minutes 52 seconds on 12 cores.
+Its run at commit 3d1545d caught 13 of the 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (``fdeq_gradient.sv``)
+     - size
+     - cases failed
+   * - ``old_word[14:0]`` for ``old_word[15:0]`` in the x tap's real part of the one-multiplier
+       tap-word stage
+     - 8
+     - 8 of 8
+   * - the x tap's imaginary part takes ``delta_real_hold``
+     - 8
+     - 8 of 8
+   * - the y tap's imaginary part takes ``delta_real[0]``
+     - 8
+     - 8 of 8
+   * - ``old_word`` takes the held word for side 1 and the tap register for side 0
+     - 8
+     - 8 of 8
+   * - the held old word is taken from stage 5's group instead of stage 4's
+     - 8
+     - 7 of 8
+   * - ``lane_term`` gives ``{lane_high, group}`` instead of ``{group, lane_high}``
+     - 2
+     - 8 of 8
+   * - ``lane_side`` gives the step instead of the group's side
+     - 8
+     - 8 of 8
+   * - ``write_macro`` takes group bits 1 and 0 instead of 2 and 1
+     - 8
+     - 8 of 8
+   * - stage 3's live halves kept for the side that the group does not hold
+     - 8
+     - 8 of 8
+   * - the write word's side bit inverted
+     - 8
+     - 8 of 8
+   * - write lane 1's data taken for the even macros
+     - 2
+     - 8 of 8
+   * - write lane 1's x real part updated from write lane 0's old word
+     - 2
+     - 8 of 8
+   * - the gradient unit's own read of side 0 made for groups of side 1
+     - 8
+     - 3 of 8
+   * - ``cancel_window`` opens one stage later
+     - 8
+     - 0 of 8
+   * - the cancellation of write lane 1 compares the word of write lane 0's macro
+     - 2
+     - 0 of 8
+
+The first fault is caught in every case, by the copy's tap reads after the traffic, by its output
+beats once a frame is filtered with a wrongly updated tap, and by its tap words at the end. The
+faults in the cancellation of an update by a tap write survive, because the bench runs no case
+with a tap access during traffic: such an access can land on another edge with another size, and
+the cases that have them give their outcomes for ``UPDATE_FRAMES`` = 4 alone. The cancellation
+with ``UPDATE_FRAMES`` of 2 and 8 is therefore not simulated.
 
 Mutation testing
 ----------------

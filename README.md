@@ -100,6 +100,17 @@ at the top and 27 of 30 and 17 of 20 in the partition, and `make ci` of 5670a3a 
 sign-off runs of this testbench have not been made, and the block has not been named release
 1.0.
 
+The block is built with `UPDATE_FRAMES` = 4, so the top's testbench and the sign-off command's
+benches never simulate the partition built with 2 or 8. The project's own bench
+(`tb/fdeq_sizes_tb.sv`, run by `scripts/sizes_bench.py` in `make ci`) runs the top's testbench
+with partition 0 built beside it with each of those sizes, fed from lane 0's signals with the tap
+group counted modulo its own size, and compares it with the reference model run with that size:
+lane 0's outputs, the drops, the tap reads after the traffic and all 512 tap words at the end.
+The eight cases without tap accesses during traffic pass with both sizes (852213d). A fault in
+the one-multiplier tap update (`old_word[14:0]` for `old_word[15:0]`) fails all eight, and
+`scripts/tests/size_faults.py`, which runs fifteen faults in the code of those sizes through
+the bench, caught 13 of them at 3d1545d (doc/verification.rst, Other sizes of the partition).
+
 ## Open items
 
 - Release 1.0 is not named. The last sign-off runs (release-5, runs/release_5.rst) judged the
@@ -150,6 +161,12 @@ sign-off runs of this testbench have not been made, and the block has not been n
   the bound would let such a read pass, and the check would be lost while the case passes. The
   reads took 54 and 55 cycles in the bench run of 6099091.
 
+- The update's cancellation by a tap write in flight is not simulated with `UPDATE_FRAMES` of 2
+  or 8: the bench of those sizes runs no case with a tap access during traffic, whose landing
+  edge can move with the size, and faults put into that cancellation survive it
+  (doc/verification.rst, Other sizes of the partition). Only partition 0 is built with those
+  sizes, and the top itself is built with 4 alone.
+
 ## Building and testing
 
 The test command, which CI runs from `.ci/run`:
@@ -160,7 +177,8 @@ It runs the model's self-tests and compares the generated testbench cases (`mode
 project check scripts' own tests (`scripts/tests`), the sign-off command's function checks on the
 top (`lock`, `design`, `bench`, `mutants`, `coverage`), synthesis, floorplan and placement of
 `fdeq_part` with the flow's checks, the floorplan targets, and `signoff run --early` on both
-levels. It takes about 20 minutes.
+levels, and the bench of partition 0 built with `UPDATE_FRAMES` of 2 and 8
+(`scripts/sizes_bench.py`). It takes about 20 minutes.
 
     make signoff THREADS=12     # both levels to GDS, the kit update, both ECOs, the recorded sign-off and the
                                 # release bars on all four, project checks, views of both sets (build/views/)
@@ -184,7 +202,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`) a
 |---|---|
 | `doc/` | specification, interface, physical plan, ECO note, integration notes, design review, verification |
 | `rtl/` | SystemVerilog: `top/`, `part/`, `common/` wrappers, `macros/` register-file models |
-| `tb/` | self-checking testbench of the top |
+| `tb/` | self-checking testbench of the top, and the bench of partition 0 with `UPDATE_FRAMES` of 2 and 8 |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated testbench cases |
 | `constraints/` | SDC by level and mode |
