@@ -178,7 +178,7 @@ project check scripts' own tests (`scripts/tests`), the sign-off command's funct
 top (`lock`, `design`, `bench`, `mutants`, `coverage`), synthesis, floorplan and placement of
 `fdeq_part` with the flow's checks, the floorplan targets, and `signoff run --early` on both
 levels, and the bench of partition 0 built with `UPDATE_FRAMES` of 2 and 8
-(`scripts/sizes_bench.py`). It takes about 20 minutes.
+(`scripts/sizes_bench.py`). It took 23 minutes for 935dd7a in a fresh clone with an empty HOME.
 
     make signoff THREADS=12     # both levels to GDS, the kit update, both ECOs, the recorded sign-off and the
                                 # release bars on all four, project checks, views of both sets (build/views/)
